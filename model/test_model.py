@@ -1,0 +1,129 @@
+import math
+import random
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import float_reference  # noqa: E402
+import gen_cases  # noqa: E402
+import gre_model as gre  # noqa: E402
+
+CASES_DIR = gen_cases.CASES_DIR
+
+# one q4.8 step is 0.0039 b/s/Hz
+SERIES_MEAN_LIMIT = 0.02
+SERIES_WORST_LIMIT = 0.25
+
+
+def hardware_round(x, k):
+    return (x + (1 << (k - 1)) - (1 if x < 0 else 0)) >> k
+
+
+# rounding
+
+@pytest.mark.parametrize("x, k, expected", [
+    (5, 1, 3), (-5, 1, -3), (3, 1, 2), (-3, 1, -2), (1, 1, 1), (-1, 1, -1),
+    (6, 2, 2), (-6, 2, -2), (-5, 2, -1), (-7, 2, -2), (0, 3, 0),
+    (7, 0, 7), (-7, -2, -28),
+])
+def test_round_ties_away_from_zero(x, k, expected):
+    assert gre.R(x, k) == expected
+
+
+def test_round_matches_hardware_form():
+    for k in range(1, 12):
+        for x in range(-5000, 5000):
+            assert gre.R(x, k) == hardware_round(x, k)
+
+
+def test_saturation_is_symmetric():
+    assert gre.saturate(32768) == (32767, True)
+    assert gre.saturate(-32768) == (-32767, True)
+    assert gre.saturate(-32767) == (-32767, False)
+
+
+# logarithm
+
+def test_table_endpoints():
+    assert len(gre.LOG_TABLE) == 65
+    assert gre.LOG_TABLE[0] == 0
+    assert gre.LOG_TABLE[1] == 1466
+    assert gre.LOG_TABLE[63] == 64794
+    assert gre.LOG_TABLE[64] == 65536
+    assert all(a < b for a, b in zip(gre.LOG_TABLE, gre.LOG_TABLE[1:]))
+
+
+def test_table_matches_definition():
+    for i in range(gre.TABLE_ENTRIES):
+        assert gre.LOG_TABLE[i] == round(65536 * math.log2(1 + i / 64))
+
+
+def test_log_endpoints_and_error():
+    assert gre.LOG(1) == 0
+    assert gre.LOG(1 << 43) == 43 << 16
+    assert gre.LOG((1 << 44) - 1) < 44 << 16
+    rng = random.Random(1)
+    for _ in range(2000):
+        x = rng.randrange(1, 1 << 44)
+        assert abs(gre.LOG(x) / 65536 - math.log2(x)) < 1e-4
+
+
+# channel format
+
+def test_beats_round_trip():
+    rng = random.Random(2)
+    channel = [[(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)) for _ in range(gre.ANTENNAS)]
+               for _ in range(gre.USERS)]
+    assert gre.channel_from_beats(gre.beats_from_channel(channel)) == channel
+
+
+# cases
+
+def test_cases_match_model():
+    for name in gen_cases.CASES:
+        case = gre.load_case(CASES_DIR / name)
+        results = [group.rsp_data for group in gre.evaluate_case(case)]
+        assert case.count == len(case.requests) == len(case.expected)
+        assert results == case.expected, name
+
+
+def test_every_flag_occurs():
+    words = [word for name in gen_cases.CASES for word in gre.read_hex(CASES_DIR / name / "expected.hex")]
+    for bit, flag in enumerate(gre.FLAG_NAMES):
+        assert any(word >> (gre.FLAG_LSB + bit) & 1 for word in words), flag
+
+
+def test_orthogonal_groups_clamp_fx():
+    case = gre.load_case(CASES_DIR / "orthogonal")
+    for group in gre.evaluate_case(case):
+        assert group.fD - group.bo + 1 > 18
+        assert group.fX == 18
+
+
+def test_order_gives_permuted_rates():
+    case = gre.load_case(CASES_DIR / "order")
+    groups = gre.evaluate_case(case)
+    for start in range(0, len(groups), 4):
+        by_user = [dict(zip(group.users, group.rates)) for group in groups[start:start + 4]]
+        assert all(rates == by_user[0] for rates in by_user), start
+
+
+def test_model_follows_float_series_on_typical():
+    rows = float_reference.case_errors(gre.load_case(CASES_DIR / "typical"))
+    model = np.concatenate([row[0] for row in rows])
+    series = np.concatenate([row[2] for row in rows])
+    error = np.abs(model - series)
+    assert error.mean() <= SERIES_MEAN_LIMIT and error.max() <= SERIES_WORST_LIMIT, \
+        f"model - series mean {error.mean():.4f} worst {error.max():.4f} b/s/Hz"
+
+
+def test_regenerated_cases_are_identical(tmp_path):
+    gen_cases.write_cases(tmp_path, list(gen_cases.CASES))
+    generated = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*") if path.is_file())
+    committed = sorted(path.relative_to(CASES_DIR) for path in CASES_DIR.rglob("*") if path.is_file())
+    assert generated == committed
+    for path in generated:
+        assert (tmp_path / path).read_bytes() == (CASES_DIR / path).read_bytes(), str(path)
