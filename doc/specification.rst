@@ -1,0 +1,852 @@
+Kellswater-GRE specification
+============================
+
+Kellswater-GRE (top module ``kellswater_gre``) scores candidate user groups for the MAC scheduler of a
+64-antenna 5G massive-MIMO baseband SoC. The scheduler asks which eight users of a 32-user pool to schedule
+together on a subband. The block holds the channel vectors of the pool, keeps the pool's Gram matrix, and for
+each requested group returns the per-layer and sum rates, log2(1 + SINR), that a regularized MMSE detector would
+reach on that group.
+
+The block is one ASAP7 hard macro, implemented flat, with about 48,000 placed cells and eight SRAM macros. The SoC
+places four instances, one for each 100 MHz carrier. Each instance is clocked at eight times its carrier's sample
+rate of 122.88 MHz, so the main clock ``clk`` runs at 983.04 MHz (1.017 ns). The channel estimator loads the pool
+over a 128-bit AXI4-Stream, the scheduler sends requests and takes results over valid/ready ports, and software
+sets the regularization, noise and power over APB3 on the asynchronous 100 MHz clock ``pclk``. Ports, word
+layouts, registers and the outcome of colliding requests are specified in the Kellswater-GRE interface
+specification.
+
+
+Function
+--------
+
+System model
+~~~~~~~~~~~~
+
+The system model is that of MAMMOET D3.2, *Distributed and centralized baseband processing algorithms,
+architectures, and platforms*, section 5.1, in which a base station with M antennas serves single-antenna users.
+Here M = 64, and the channel of a subband is taken as flat. In this document the channel of user u is the column
+vector ``h_u`` of 64 complex samples, and the pool's channel matrix ``H`` is 64 x 32 with ``h_u`` as column u (the
+reference document writes one row per user). The Gram matrix is ``G = H^H H``, so ``G_uv = h_u^H h_v``.
+
+A request names eight users ``u_0`` to ``u_7``. The group is scored on the 8 x 8 submatrix ``G_S`` with
+``G_S[i][j] = G[u_i][u_j]`` and on the regularized matrix ``A = G_S + λI``. The regularized MMSE detector
+``A^-1 H_S^H`` gives the effective channel ``A^-1 G_S = I - λZ`` with ``Z = A^-1``, so the quantities of layer k
+follow from Z and the parameters λ (regularization), σ² (noise) and P (power):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50
+
+   * - Quantity
+     - Expression
+   * - signal
+     - ``s_k = (1 - λ z_kk)^2``
+   * - column power
+     - ``c_k = Σ_j |z_jk|^2``
+   * - leakage
+     - ``l_k = λ^2 (c_k - z_kk^2)``
+   * - noise
+     - ``n_k = σ^2 (z_kk - λ c_k)``
+   * - rate
+     - ``r_k = log2(P s_k + P l_k + n_k) - log2(P l_k + n_k)``
+
+Leakage and noise use the fact that Z is Hermitian, so the power of row k of the effective channel equals that of
+column k, and the noise gain ``(A^-1 G_S A^-1)_kk`` equals ``z_kk - λ c_k``. The sum rate is the sum over the eight
+layers.
+
+Series inverse
+~~~~~~~~~~~~~~
+
+With D the diagonal of A and ``E = A - D``, the inverse is replaced by the first three terms of the Neumann series::
+
+   Z = D^-1 - D^-1 E D^-1 + D^-1 E D^-1 E D^-1 = (I + X + X^2) D^-1,   X = -D^-1 E
+
+Section 4.2.2 of the reference document assumes this approximate inverse when it counts the multiplications of the
+matrix inversion. The series converges when the spectral radius ρ(X) is below 1, and for an eigenvalue μ of X it
+leaves a relative error of μ³ in that direction. Section 5.2 of the reference document notes that under favourable
+propagation and a high ratio of base-station antennas to users the Gram matrix becomes diagonally dominant, which is
+the condition under which the series is used. Here the ratio is 64 antennas to 8 users. On the project's Gaussian
+test pool the series rates lie within 0.11 b/s/Hz of those of the exact inverse (``runs/model_accuracy.rst``). A
+group on which the series is poor is still computed as specified, and is flagged DOM.
+
+Section 4.2.3 of the reference document sizes baseband data movement and storage for 8-bit and 16-bit I and Q
+words. This block uses 16-bit I and Q for the channel samples and for every stored matrix.
+
+
+Number formats and rounding
+---------------------------
+
+Every step is integer arithmetic and is specified here to the bit, so that the Python model
+(``model/gre_model.py``) and the RTL agree exactly. Complex values are pairs (I, Q) and are rounded and saturated
+componentwise.
+
+The rounding operator ``R(x, k)`` gives x·2^-k rounded to nearest, ties away from zero. For k ≤ 0 it is an exact
+left shift by -k. For k > 0 it is ``sign(x) · floor((|x| + 2^(k-1)) / 2^k)``, which hardware forms as
+``(x + 2^(k-1) - (x < 0 ? 1 : 0)) >>> k``. After rounding, a signed 16-bit component saturates symmetrically to
+±32767, so -32768 never appears in a stored matrix, and an unsigned n-bit quantity saturates at 2^n - 1.
+``bitlen(x)`` is the number of bits of a non-negative integer, with ``bitlen(0) = 0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50
+
+   * - Quantity
+     - Format
+   * - channel sample
+     - 16-bit signed I and Q, full range accepted
+   * - exact Gram entry
+     - up to 39-bit signed I and Q, diagonal real, ``0 ≤ d_u ≤ 2^37``
+   * - stored Gram entry ``Gm``
+     - 16-bit I and Q, one exponent ``e_pool`` per pool, ``G ≈ Gm · 2^e_pool``
+   * - A, X, W, Z
+     - 16-bit I and Q mantissas, one exponent per matrix
+   * - reciprocal ``r_i``
+     - 15-bit unsigned (at most 16384), value ``r_i · 2^-fD``
+   * - lane accumulators
+     - exact, 40-bit signed I and Q
+   * - rates and sum
+     - Q4.8 unsigned (12 bits), sum Q7.8 unsigned (15 bits)
+
+Gram build
+~~~~~~~~~~
+
+Each load gives the exact Gram entries over the 64 antennas::
+
+   Re G_uv = Σ_m (I_u[m] I_v[m] + Q_u[m] Q_v[m])
+   Im G_uv = Σ_m (I_u[m] Q_v[m] - Q_u[m] I_v[m])
+
+A conjugate product of two 16-bit samples needs 33 bits and a sum of 64 of them 39 bits, so the 40-bit lane
+accumulators are exact. The diagonal ``d_u = G_uu`` is real and at most 64 · 2^31 = 2^37.
+
+The pool exponent and the stored entries are::
+
+   e_pool = max(0, bitlen(max_u d_u) - 14)                 (0 to 24)
+   Gm_uu  = (R(d_u, e_pool), 0)
+   Gm_uv  = (R(Re G_uv, e_pool), R(Im G_uv, e_pool))       for u < v, saturated to ±32767
+
+The largest diagonal is below 2^(14 + e_pool), so a stored diagonal is at most 16384, which needs 15 bits. That
+leaves the top bit of the 16-bit format free for λ, which the gather adds to the diagonal. By Cauchy-Schwarz
+``|G_uv| ≤ sqrt(d_u d_v) ≤ max d``, so no component of an off-diagonal entry is larger than the largest diagonal.
+The exponent is therefore fixed by the diagonal alone, and each entry is rounded once, without saturation (which is
+kept as a guard). The build computes the 32 diagonals before any other entry and holds them exact until
+``e_pool`` is known. Note that a user whose diagonal is 2^-j of the largest keeps about 14 - j significant bits.
+
+Parameters
+~~~~~~~~~~
+
+LAMBDA and SIGMA2 are given in units of the exact Gram (squared sample units) and POWER in Q8.8. When a group is
+accepted they are brought to the scale of its pool::
+
+   lamA  = min(R(LAMBDA, e_pool), 32767)
+   sig2R = min(R(SIGMA2, e_pool - 8), 2^24 - 1)             (8 fraction bits, exact left shift when e_pool < 8)
+   P     = POWER
+
+Gather and reciprocals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The gather reads the 8 diagonal entries, then the 28 off-diagonal pairs, and forms A::
+
+   a_i  = A_ii = min(Gm[u_i][u_i] + lamA, 32767)             (real)
+   A_ij = Gm[u_i][u_j]                                       u_i < u_j
+   A_ij = conj(Gm[u_j][u_i])                                 u_i > u_j
+   A_ij = (Gm[u_i][u_i], 0)                                  u_i = u_j, i ≠ j (repeated user)
+   bo   = bitlen(max over i ≠ j of max(|Re A_ij|, |Im A_ij|))    (0 to 15)
+
+The reciprocal unit inverts the diagonal with one shared exponent::
+
+   m   = min_i a_i
+   p   = bitlen(m) - 1, or 0 when m = 0
+   fD  = p + 14
+   r_i = 16384                          a_i = 0
+   r_i = (q + 1) >> 1,  q = floor(2^(fD+1) / a_i)   otherwise (2^fD / a_i rounded half up)
+
+Every a_i is at least 2^p, so ``2^fD / a_i ≤ 2^14`` and ``r_i ≤ 16384``, which fits a 16-bit signed operand with
+either sign. The exponent must come from the smallest diagonal, because that diagonal has the largest reciprocal.
+The other reciprocals then have fewer bits, and a diagonal 2^j times the smallest leaves about 14 - j bits in its
+``r_i``. A restoring divider gives q exactly.
+
+X step
+~~~~~~
+
+::
+
+   kX   = max(bo - 1, fD - 18)
+   fX   = fD - kX = min(fD - bo + 1, 18)                    (0 to 18)
+   x_ij = (R(-r_i · Re A_ij, kX), R(-r_i · Im A_ij, kX))   i ≠ j, saturated to ±32767
+   x_ii = 0                                                 value X = x · 2^-fX
+
+Because ``|r_i A_ij| ≤ 2^14 (2^bo - 1)``, the shift ``kX = bo - 1`` gives ``|x| ≤ 2^15 - 2^(15-bo) ≤ 32767``, so X
+never saturates. fX is never negative, since bo ≤ 15 and fD ≥ 14.
+
+The clamp at 18 bounds the identity of the W step, which works at the product scale 2^-2fX where 1.0 is 2^(2fX).
+In a nearly orthogonal group (users on separate beams) the off-diagonal entries are tiny, bo is small and
+``fD - bo + 1`` reaches 28, which would need the identity at 2^56 and saturate the 40-bit accumulator (review R7).
+At fX = 18 the accumulator bound of the W step is below 2^37 for any X, two bits inside the signed 40-bit range,
+and 18 is the largest fX for which that holds. Entries of X below 2^-18 are lost, which on the project's orthogonal
+test pool moves no rate by more than 0.002 b/s/Hz.
+
+W step
+~~~~~~
+
+::
+
+   acc_ik = δ_ik · 2^(2fX) + x_ik · 2^fX + Σ_j x_ij · x_jk          exact, 40 bits
+   xm     = max over all entries of max(|Re x|, |Im x|)
+   kW     = max(0, bitlen(2^(2fX) + xm · 2^fX + 14 · xm^2) - 15)
+   fW     = 2 fX - kW                                                  (-19 to 14)
+   w_ik   = R(acc_ik, kW), saturated to ±32767                         value W = w · 2^-fW
+
+The first two terms of ``acc_ik`` are the lane's preload. Each component of a complex product is at most 2·xm², and
+at most seven products are nonzero because ``x_ii = 0``, so the bracket bounds each accumulator and ``w`` fits 16
+bits (saturation can act only on a value that rounds up to 32768). At fX = 18 and xm = 32767 the bracket is
+1.34 · 2^36. The shift uses the largest entry of the group's X, which is known when the X step ends, rather
+than the worst case xm = 32767. A shift fixed for the worst case left the identity of W with 3 to 9 bits on
+ordinary groups (review R12).
+
+Z step
+~~~~~~
+
+::
+
+   z_ik = R(w_ik · r_k, 14), saturated to ±32767
+   fZ   = fW + fD - 14                                                  (-19 to 28)
+
+Z is in units of one over the Gram mantissa unit, value ``z · 2^-fZ``. The product cannot overflow, because
+32767 · 16384 / 2^14 = 32767. Z shares one exponent, so the column of a user whose diagonal is 2^j times the
+smallest in the group keeps about j bits fewer. With a very weak or zero channel and a small λ in the group, the
+strong users' rates lose precision without a flag (review R18).
+
+Column power and rate
+~~~~~~~~~~~~~~~~~~~~~
+
+For each layer k, with ``f = fZ``::
+
+   zr_k = Re z_kk
+   C_k  = Σ_j (Re z_jk^2 + Im z_jk^2)        exact, below 2^34
+   Cx_k = C_k - zr_k^2                        never negative
+
+The rate unit then takes these steps for each layer. Quantities marked Q.24 carry 24 fraction bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 52 18 20
+
+   * - Name
+     - Definition
+     - Limit
+     - Meaning
+   * - alpha
+     - ``R(lamA · zr, f - 24)``
+     - ±(2^27 - 1)
+     - λz, Q.24
+   * - u
+     - ``2^24 - alpha``
+     -
+     - 1 - λz, Q.24
+   * - s
+     - ``R(u · u, 24)``
+     - 2^32 - 1
+     - signal, Q.24
+   * - q
+     - ``R(lamA · Cx, f)``
+     - 2^40 - 1
+     - λ(c - z²), units 2^-f
+   * - l
+     - ``R(lamA · q, f - 24)``
+     - 2^40 - 1
+     - leakage, Q.24
+   * - v
+     - ``R(lamA · C, f)``
+     - 2^40 - 1
+     - λc, units 2^-f
+   * - dn
+     - ``zr - v``, set to 0 and NEG raised when negative
+     -
+     - z - λc, units 2^-f
+   * - n
+     - ``R(sig2R · dn, f - 16)``
+     - 2^40 - 1
+     - noise, Q.24
+   * - Nu
+     - ``R(P · (s + l), 8) + n``
+     - 2^44 - 1
+     - numerator, Q.24
+   * - De
+     - ``R(P · l, 8) + n``
+     - 2^44 - 1
+     - denominator, Q.24
+   * - r
+     - 0 if Nu = 0; 4095 with SAT if De = 0; else ``R(LOG(Nu) - LOG(De), 8)``
+     - 4095, with SAT
+     - rate, Q4.8
+
+The sum is ``r_0 + ... + r_7`` without rounding (Q7.8, at most 32760). Since rounding and saturation are monotonic,
+``Nu ≥ De`` and the log difference is never negative.
+
+The logarithm takes ``1 ≤ x < 2^44`` and returns log2(x) with 16 fraction bits::
+
+   b    = bitlen(x) - 1
+   mm   = x << (43 - b)                     44 bits, leading one at bit 43
+   i    = mm[42:37]                         table index, 6 bits
+   t    = mm[36:27]                         interpolation fraction, 10 bits
+   LOG  = b · 2^16 + T[i] + R((T[i+1] - T[i]) · t, 10)
+   T[i] = nearest integer to 2^16 · log2(1 + i/64), i = 0 to 63, and T[64] = 65536
+
+``model/gre_model.py table`` prints the 64 constants that the RTL holds. The table starts 0, 1466 and ends with
+T[63] = 64794.
+
+Flags
+~~~~~
+
+Each flag is set for the group when its condition holds for any entry or layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60
+
+   * - Flag
+     - Condition
+   * - DUP
+     - a user index appears more than once in the request
+   * - SAT
+     - a rate was clamped at 4095, including De = 0 with Nu > 0
+   * - NEG
+     - a noise term ``dn`` was negative and set to 0
+   * - ZERO
+     - some ``a_i`` is 0
+   * - DOM
+     - ``2 · Re acc_kk ≥ 3 · 2^(2fX)`` for some k, taken on the exact W accumulator before rounding
+   * - OVF
+     - a saturation acted on some ``a_i`` or in the rounding of X, W or Z
+
+DOM says that ``(X^2)_kk ≥ 1/2``. Since ``(X^2)_kk`` is the squared norm of row k of the symmetrically scaled
+``D^-1/2 E D^-1/2``, which has the eigenvalues of X, the condition implies ``ρ(X) ≥ 0.71`` and a truncation error of
+at least a third in that direction. A group with ρ(X) ≥ 1 can still pass without DOM (review R13).
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Job
+   * - Stream ingest
+     - ``gre_stream_in``
+     - port registers at the notch, beat count, ``ch_tlast`` check, channel-store writes
+   * - Channel store
+     - ``gre_channel_store``
+     - two ``fakeram_256x128`` behind ``gre_sram_256x128``
+   * - Gram build
+     - ``gre_gram_build``
+     - drives the lanes over the diagonal, sets ``e_pool``, then the upper triangle, and writes the Gram store
+   * - Gram store
+     - ``gre_gram_store``
+     - two ``fakeram_256x64`` behind ``gre_sram_256x64``
+   * - Request
+     - ``gre_request``
+     - admission, result slots, build start, pool count, parameter snapshot per group
+   * - Gather
+     - ``gre_gather``
+     - 36 Gram reads, conjugation below the diagonal, λ on the diagonal, bo, A into the banks
+   * - Reciprocal
+     - ``gre_reciprocal``
+     - the eight diagonal reciprocals and fD, pipelined
+   * - Lanes
+     - ``gre_lane`` x LANES
+     - one complex MAC each (four 16 x 16 multipliers), 40-bit I and Q accumulators with hold, clear and preload
+   * - Series
+     - ``gre_series``
+     - schedules X, W and Z on the lanes, addresses the banks, fills the row register
+   * - Working banks
+     - ``gre_work_banks``
+     - four ``fakeregfile_64x64`` behind ``gre_regfile_64x64``
+   * - Rate
+     - ``gre_rate``
+     - column power, the rate steps, logarithms, sum and flags, result word
+   * - Response
+     - ``gre_response``
+     - result queue whose head is the output register at the west edge
+   * - APB registers
+     - ``gre_apb_regs``
+     - staging and committed parameters, commit, status, error (``pclk``)
+   * - Parameter transfer
+     - ``gre_param_sync``
+     - handshake crossing of the committed set to ``clk`` and of the status snapshot to ``pclk``
+   * - Primitives
+     - ``gre_sync``, ``gre_reset_sync``, ``gre_clock_gate``
+     - two-flop synchronizer, reset synchronizer, ICG wrapper with test enable
+
+``gre_pkg`` holds LANES (4, legal 2 to 4), SCAN_CHAINS (8), RESULT_SLOTS (4) and the shared constants. The lanes
+serve both the Gram build and the series, selected by the build's busy signal, so the two never overlap.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 8 16 36
+
+   * - Store
+     - Macro
+     - Count
+     - Size (µm)
+     - Words used
+   * - channel store (CS0, CS1)
+     - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.0
+     - 256 of 256 in each
+   * - Gram store (GS0, GS1)
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - 136 of 256 in each
+   * - working banks (bank 0 to 3)
+     - ``fakeregfile_64x64``
+     - 4
+     - 8.36 x 28.0
+     - 48 of 64 in each (six slots)
+
+The two SRAMs are single-ported and have no write mask. The register file has one read and one write port and a
+write mask per bit. Read data appears the cycle after the read. The Liberty views are typical-only, with 218 ps
+from clock to read data and 50 ps of setup on inputs.
+
+Channel store
+~~~~~~~~~~~~~
+
+CS0 holds antennas 0 to 31 and CS1 antennas 32 to 63. Beat b of a load carries user ``b >> 4`` and antenna group
+``g = b & 15`` (antennas 4g to 4g + 3). It is written unchanged to CS(g >> 3) at address ``8 · (b >> 4) + (g & 7)``.
+A complete load rewrites all 512 words.
+
+Gram store
+~~~~~~~~~~
+
+Entry (u, v) with v ≥ u is kept in GS(u & 1) at address ``16 · (u >> 1) + (v >> 1)``, in bits
+``[32(v & 1) + 31 : 32(v & 1)]`` packed as ``{Q[15:0], I[15:0]}``. Row u therefore fills ``(32 - u) / 2`` words when
+u is even and ``(33 - u) / 2`` when u is odd, because the word holding an odd diagonal has the entry below the
+diagonal in its lower half, which is written as 0. The 528 entries of the upper triangle take 272 words, 136 in each
+macro (review R16). The macro has no write mask, so each word is written whole, once both its entries are known
+(review R11).
+
+Working banks
+~~~~~~~~~~~~~
+
+Column c of an 8 x 8 matrix is kept in bank ``c mod 4``, so bank b holds columns b and b + 4. The word for slot s
+and row i is at address ``8s + i``, with column b in bits [31:0] and column b + 4 in bits [63:32], each packed ``{Q,
+I}``. A group uses three slots (A, X and W), and consecutive groups alternate between slots 0 to 2 and 3 to 5, so
+the gather of the next group can fill its A while the current group is in the series.
+
+
+Schedules
+---------
+
+Gram build order
+~~~~~~~~~~~~~~~~
+
+A round is 64 cycles, in which each lane forms one complex product a cycle over the 64 antennas. The build first
+walks the diagonal in rounds of LANES users, then the strict upper triangle row by row. Row u has the ``31 - u``
+entries right of the diagonal and takes ``ceil((31 - u) / LANES)`` rounds, because a round never mixes rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Diagonal rounds
+     - Upper-triangle rounds
+     - Cycles
+     - Time
+   * - 4
+     - 8
+     - 136
+     - 9,216
+     - 9.375 µs
+   * - 3
+     - 11
+     - 176
+     - 11,968
+     - 12.17 µs
+   * - 2
+     - 16
+     - 256
+     - 17,408
+     - 17.71 µs
+
+The build holds ``ch_tready`` low from the completed load until its last channel-store read, and ``req_ready``
+low from the completed load until it ends (review R1, R9).
+
+Channel-store read order
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel-store word holds four antennas of one user, so a lane that uses one antenna a cycle needs a new column
+word every four cycles. In the upper-triangle phase all lanes share the row user, and a row word is also needed
+every four cycles. If all four lanes walked the antennas together, one macro would have to deliver one row word and
+four column words in each four-cycle window, 5 reads in 4 cycles from a single port.
+
+The build therefore splits the lanes. Lanes 0 to LANES/2 - 1 walk antennas 0 to 63, and the other lanes walk
+antennas 32 to 63 and then 0 to 31, so the two halves always read different macros. In each four-cycle window one
+macro serves one row word and LANES/2 column words, and the other one row word and the remaining column words. At
+four lanes that is 3 reads in 4 cycles on each macro, which sustains one product a lane a cycle. In the diagonal
+phase each lane reads only the word of its user, one read a cycle in all. Exact accumulation makes the antenna order
+free.
+
+Series at four lanes
+~~~~~~~~~~~~~~~~~~~~
+
+Lane l owns columns l and l + 4, which both lie in bank l.
+
+* X step: for each of its columns c and each row i, one product ``(-r_i, 0) · A_ic`` with shift kX, the product for
+  i = c giving 0. 16 cycles.
+* W step: for each row i, one cycle reads word (X slot, row i) from all four banks into the eight-entry row
+  register. No column operand is read in that cycle. For each of its two columns c the lane then forms
+  ``x_ij · x_jc`` for j = 0 to 7, the first with the preload ``δ_ic 2^(2fX) + x_ic 2^fX`` taken from the row
+  register. The row operand comes from the row register and is registered in each lane, and the column operand
+  comes from the lane's own bank. 8 x (1 + 16) = 136 cycles.
+* Z step: for each of its columns c and each row i, one product ``(r_c, 0) · w_ic`` with shift 14. The results go
+  straight to the rate unit and are not written back. 16 cycles.
+
+Each bank has one read port, so the row operand of the W step cannot be read beside the column operands. The row
+register removes that collision (review R3). The write port of a bank is shared by the lanes, which write X and W of
+the current group, and the gather, which writes A of the next group. The lanes take precedence, and a gather write
+that meets a lane write on the same bank waits for a free cycle. The gather needs about 40 cycles against about 180
+for the series, so the wait costs no throughput (review R14).
+
+The W step starts when the last X entry is in the banks and the Z step when the last W entry is. Each gap is the
+lane latency plus the bank write-to-read latency, and the preloads of one lane must be at least five commands apart.
+At two or three lanes the columns are dealt to the lanes in turn and each lane reads the bank of the column it is
+computing.
+
+
+Cycle budget
+------------
+
+The latency limit of 300 cycles applies to an uncontended request, which is accepted with no group in flight and no
+build pending or running. It is counted from the accepting edge to the first cycle of ``rsp_valid``. The worst
+uncontended group has eight users of one parity, so that all 36 Gram reads fall on one macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 12 33
+
+   * - Step (four lanes)
+     - Cycles
+     - Note
+   * - request register and admission
+     - 2
+     -
+   * - gather, 36 reads, worst case on one Gram macro
+     - 36
+     - diagonals first
+   * - reciprocals, 12 cycles after the last diagonal
+     - 0
+     - overlapped with the off-diagonal reads
+   * - X step, 56 products
+     - 16
+     -
+   * - W step, 512 products, 8 row fetches and pipeline gaps
+     - 144
+     -
+   * - Z step, 64 products, and lane drain to the last Z entry
+     - 24
+     -
+   * - rate unit after the last Z entry
+     - 30 to 40
+     - 40 is the unit's allowance
+   * - result to the west edge
+     - 3
+     -
+   * - request to result
+     - 255 to 265
+     - limit 300 (review R17)
+
+The lanes are busy about 176 cycles a group (X, W and Z steps). The gather and the rate unit overlap the groups on
+either side, so in a sustained stream one result leaves every 176 to 185 cycles, against the limit of 800/LANES =
+200 (review R3). At three lanes the lanes are busy about 256 cycles against 267, and at two lanes about 336 against
+400.
+
+A Gram build takes 9,216 cycles at four lanes and waits for the groups in flight, at most four, which can take about
+800 cycles. Requests wait for the build, so a request that meets a load is not uncontended (review R9). The
+sustained workload scores the 64 groups of ``tests/cases/workload`` on one pool, and ``group_cycles`` is measured
+over those groups.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``clk``
+     - 1.017 ns (983.04 MHz)
+     - everything except the APB side
+   * - ``pclk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - APB slave, staging and committed parameters, status and error registers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - ``constraints/func.sdc``
+     - ``clk`` 1.017 ns, ``pclk`` 10 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - ``clk`` and ``pclk`` 5 ns (200 MHz)
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and ``presetn`` for ``pclk``. It is asserted
+asynchronously and released through ``gre_reset_sync`` (two flops) in its domain. The flops of the two synchronizers
+are the only registers with an asynchronous reset, because ASAP7's scan flops have none. All other registers use the
+synchronized reset synchronously, or have no reset. With ``test_mode`` = 1 the synchronizers are bypassed, so the
+tester controls each reset from its pin.
+
+``ch_tready``, ``req_ready``, ``rsp_valid`` and ``pready`` are each the AND of a register and their domain's
+synchronized reset. The synchronized reset falls asynchronously, so no port completes a transfer on the edge at
+which its logic is reset (review R2). What each reset does at the ports is given in the interface specification.
+
+The clock gates (``gre_clock_gate``, the kit ICG with ``scan_en`` as test enable) sit on each lane, on the gather
+and reciprocal, on the rate unit and on the ingest stages behind the port registers. A register with a synchronous
+reset sees the clock during reset, because the reset forces the enable of each gate (review R5). Every register on a
+port path is on an ungated branch, so that port skew stays within its window (review R10).
+
+The ``pclk`` side keeps staging registers, which software writes, and the committed set, which a COMMIT write copies
+from staging. A transfer takes a held copy of the committed set when it starts and sends it to ``clk`` by a
+four-phase request and acknowledge, so a later COMMIT cannot change the data while the ``clk`` side captures it
+(review R15). The ``clk`` side raises a level request for the set after a reset of its domain. A status snapshot
+(pool valid, pool count, build busy, set valid, groups delivered, error event) returns to ``pclk`` by a second
+handshake, repeated continuously.
+
+Scan chains (SCAN_CHAINS = 8) are stitched by location after placement. Each chain lies in one clock domain, and
+none ends on the first stage of a synchronizer. The RTL leaves ``scan_in`` unused and drives ``scan_out`` to 0.
+
+
+Floorplan
+---------
+
+The figures in this section are first estimates, based on about 7,000 µm² of cells, and are replaced once the
+first synthesis gives the cell area. The flow configuration snaps them to the placement grid.
+
+Outline
+~~~~~~~
+
+The macros take::
+
+   2 x 16.72 x 84.0  =  2,809 µm²    channel store
+   2 x 16.72 x 42.0  =  1,404 µm²    Gram store
+   4 x  8.36 x 28.0  =    936 µm²    working banks
+                        5,150 µm²
+
+At 54% utilization of cells and macros together the core is (7,000 + 5,150) / 0.54 = 22,500 µm². The outline is a
+3:2 rectangle W x H less its northeast quarter, with area 3/4 · W · H = 1.125 H². That gives H = 141.4 µm, W =
+212.1 µm and a notch of 106.1 x 70.7 µm, which the channel estimator occupies. After the macros, cells fill 7,000 /
+17,350 = 40% of the remaining area, which leaves room for the macro channels and the keep-outs.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - northwest arm, beside the notch
+     - CS0 and CS1 back to back against the north edge. CS1 (MY) has its pins facing east into a 12 µm ingest
+       channel along the notch, and CS0 (R0) faces west towards the lanes.
+   * - elbow (southwest quadrant, at the inner corner)
+     - the four lanes as slices, each working bank beside its lane with its pins facing it, kept below y = 55 µm
+       east of x = 50 µm
+   * - southeast arm, west end
+     - GS0 and GS1 with pins facing west to the lanes, gather and reciprocal beside them
+   * - southeast arm, east end
+     - rate unit
+   * - west edge strip
+     - request and response registers and the response queue
+   * - south edge
+     - APB registers and synchronizers, scan and test ports, ``clk`` pin below the elbow
+
+The arms are 70.7 µm deep and ``fakeram_256x128`` is 84.0 µm tall, so the channel store cannot lie inside the
+northwest arm (review R4). It hangs from the north edge 13.3 µm into the elbow, down to y = 57.4 µm, which is why
+the lanes stay below y = 55 µm there. With CS1's pin edge 12 µm from the notch at x = 106.1 µm, the pair spans x =
+60.6 to 94.1 µm. The Gram macros (42.0 µm) and the banks (28.0 µm) fit their regions with margin. Every macro's
+height is checked against the arms whenever the outline is derived again.
+
+All macro signal pins are on M4 along one long edge, which is west in R0. Macros are placed in R0 or MY only, on the
+manufacturing grid, and every pin edge has a channel of at least 10 µm with room for hold buffers.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Edge length
+   * - inner edges of the notch, from the inner corner
+     - channel stream
+     - 131
+     - 70.7 + 106.1 µm
+   * - west
+     - request and result
+     - 180
+     - 141.4 µm
+   * - south
+     - APB, scan and test, clocks and resets
+     - 103
+     - 212.1 µm
+
+The west edge is the densest at one pin per 0.79 µm, on horizontal layers. The channel stream starts at the inner
+corner, where the ingest registers sit at the end of the channel beside CS1.
+
+
+Power grid, clock tree and thresholds
+-------------------------------------
+
+M1 to M7 carry signals and M8 and M9 the power mesh. The cell rails are on M1 and M2 and sparse straps bring the
+current down from M8. Straps cross each macro over its M4 supply pins, and the block's power pins are the M9
+straps. Static drop must stay within 2% of the supply on each of VDD and VSS (14 mV at the nominal 0.7 V), which is
+this block's share of the SoC's budget. The analysis assumes 5 mW for each ``fakeram_256x128``, 3 mW for each
+``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_64x64``, 22 mW (31 mA at 0.7 V) for the macros, and takes
+the logic from the workload run.
+
+``clk`` is built from its south-edge pin with a tree on M5 to M7 and double-spaced trunks. The macros' clock pins
+hang on the register tree, not on a separate tree. ``pclk`` has its own small tree in the APB region. Insertion
+delay and skew are reported as soon as the tree is built, port registers first.
+
+Flops and clock buffers use LVT. Synthesis and repair may use RVT, LVT and SLVT, with SLVT at most 35% of the
+cells, counted at every stage.
+
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers, so insertion delay is not charged to them,
+but each port register must lie within 30 ps of that mean. Each port is registered, with at most a skid-buffer
+select on an input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock period
+     - Outside delay
+     - Setup uncertainty
+     - Inside the block
+   * - channel stream
+     - 1,017 ps
+     - 360 ps
+     - 30 ps
+     - 627 ps
+   * - request and result
+     - 1,017 ps
+     - 550 ps
+     - 30 ps
+     - 437 ps
+   * - APB
+     - 10,000 ps
+     - 5,000 ps
+     - 30 ps
+     - 4,970 ps
+
+The inside figure covers the port register's clock-to-output or setup, any select and the wire to the pin, with
+cells and nets derated by 5%. The channel stream has the larger share because the estimator sits in the notch, while
+the scheduler is across the die.
+
+A working-bank read takes 218 ps, which becomes 240 ps with the 10% derate on a macro that has only a typical view.
+Of the 987 ps left after setup uncertainty, 747 ps remain for the wire, the column select and the capturing
+register, and the read data passes nothing else. Channel-store and Gram-store reads have the same access time and
+are registered the same way.
+
+A lane's accumulate is one cycle by architecture. It is a 40-bit carry-propagate add whose other input is selected
+among the accumulator, zero and the preload. No timing exception may reach the lane accumulators. The row operand is
+registered once in each lane, and those copies are kept through synthesis so that no single register drives sixteen
+multipliers. Synthesis runs hierarchically with ABC bypassed and an empty adder map, so that adders are not ripple
+chains.
+
+``rst_n`` and ``presetn`` reach only the clear pins of the reset synchronizers in ``func`` mode, bounded at 500 ps
+with no hold check. Paths between ``clk`` and ``pclk`` end at a synchronizer or at a register loaded only after its
+synchronized request has risen, and are bounded at one ``clk`` period with no hold check. In ``shift`` mode the scan
+and functional ports have 1.0 ns outside delay against the 5 ns period, and the resets are bounded at 2.5 ns.
+
+
+Sign-off targets
+----------------
+
+The level is ``kellswater_gre`` with modes ``func`` and ``shift``. The locked limits are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Limit
+   * - ``clk``
+     - 1.017 ns in ``func``, uncertainty 30 ps setup and 8 ps hold
+   * - ``pclk``
+     - 10 ns in ``func``, the same uncertainty
+   * - every clock in ``shift``
+     - 5 ns, the same uncertainty
+   * - port budgets
+     - ``ch_*`` 360 ps, ``req_*`` and ``rsp_*`` 550 ps, APB 5 ns, minimum 0, in and out
+   * - corners
+     - setup at SS, 0.63 V, 100 C, hold also at FF, 5% OCV early and late
+   * - routing
+     - signals up to M7, supply up to M9
+   * - static IR drop
+     - 2% on each supply net
+   * - cells
+     - ``cells`` = 96,000, twice the 48,000 planned, and the synthesized netlist at most 1.5 times that
+   * - throughput
+     - ``group_cycles`` x ``lanes`` at most 800
+   * - latency
+     - ``latency_cycles`` at most 300
+
+The sign-off checks add their own bars, among them 5% derates, 10% on macros with a typical view only, 60 ps clock
+slew and port registers within 30 ps of their mean clock arrival. The project holds further targets that the
+command does not measure: SLVT at most 35% of cells, 54% starting utilization of the L, and an empty list of timing
+exceptions that reach the lane accumulators.
+
+
+What is measured where
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Source
+   * - ``FIGURE lanes``, ``FIGURE group_cycles``, ``FIGURE latency_cycles``
+     - the testbench run ``test=workload``. group_cycles is the mean result spacing over the workload's groups, and
+       latency_cycles the largest request-to-result time of an uncontended request, which includes a group of
+       one parity.
+   * - build time
+     - the testbench run ``test=reload``, from the last beat of a load to ``req_ready``
+   * - SLVT share
+     - the project's threshold count on the netlist after synthesis, placement, clock tree and routing
+   * - utilization of the L, keep-outs, pin sides, macro orientation, routing layers
+     - ``scripts/check_floorplan`` on the placed design
+   * - skew and insertion delay
+     - the project's clock report after clock tree synthesis, and the sign-off ``clocks`` check
+   * - exceptions at the lane accumulators
+     - the project's exception list script, which must print an empty list
+   * - scan
+     - the scan shift simulation through every chain
+   * - reset
+     - the four-state reset simulation (``tests/xprop``, Icarus), in which no control output is unknown after reset
+
+Figures that rest on the typical-only macro views are estimates.
