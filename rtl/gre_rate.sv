@@ -1,0 +1,707 @@
+module gre_rate
+  import gre_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic group_start,
+  input  logic [14:0] group_lambda,
+  input  logic [23:0] group_sigma2,
+  input  logic [15:0] group_power,
+  input  logic signed [7:0] group_fz,
+  input  logic [7:0] group_tag,
+  input  logic [1:0] group_pool,
+  input  logic [5:0] group_flags,
+  input  logic [LANES-1:0] z_valid,
+  input  logic [LANES-1:0][31:0] z_entry,
+  input  logic [LANES-1:0][2:0] z_row,
+  input  logic [LANES-1:0][2:0] z_col,
+  input  logic z_overflow,
+  output logic result_valid,
+  output logic [127:0] result_data
+);
+
+  localparam int STAGES = 16;
+
+  function automatic logic [16:0] log_table(input logic [6:0] index);
+    case (index)
+      7'd0: return 17'd0;
+      7'd1: return 17'd1466;
+      7'd2: return 17'd2909;
+      7'd3: return 17'd4331;
+      7'd4: return 17'd5732;
+      7'd5: return 17'd7112;
+      7'd6: return 17'd8473;
+      7'd7: return 17'd9814;
+      7'd8: return 17'd11136;
+      7'd9: return 17'd12440;
+      7'd10: return 17'd13727;
+      7'd11: return 17'd14996;
+      7'd12: return 17'd16248;
+      7'd13: return 17'd17484;
+      7'd14: return 17'd18704;
+      7'd15: return 17'd19909;
+      7'd16: return 17'd21098;
+      7'd17: return 17'd22272;
+      7'd18: return 17'd23433;
+      7'd19: return 17'd24579;
+      7'd20: return 17'd25711;
+      7'd21: return 17'd26830;
+      7'd22: return 17'd27936;
+      7'd23: return 17'd29029;
+      7'd24: return 17'd30109;
+      7'd25: return 17'd31178;
+      7'd26: return 17'd32234;
+      7'd27: return 17'd33279;
+      7'd28: return 17'd34312;
+      7'd29: return 17'd35334;
+      7'd30: return 17'd36346;
+      7'd31: return 17'd37346;
+      7'd32: return 17'd38336;
+      7'd33: return 17'd39316;
+      7'd34: return 17'd40286;
+      7'd35: return 17'd41246;
+      7'd36: return 17'd42196;
+      7'd37: return 17'd43137;
+      7'd38: return 17'd44068;
+      7'd39: return 17'd44990;
+      7'd40: return 17'd45904;
+      7'd41: return 17'd46809;
+      7'd42: return 17'd47705;
+      7'd43: return 17'd48593;
+      7'd44: return 17'd49472;
+      7'd45: return 17'd50344;
+      7'd46: return 17'd51207;
+      7'd47: return 17'd52063;
+      7'd48: return 17'd52911;
+      7'd49: return 17'd53751;
+      7'd50: return 17'd54584;
+      7'd51: return 17'd55410;
+      7'd52: return 17'd56229;
+      7'd53: return 17'd57040;
+      7'd54: return 17'd57845;
+      7'd55: return 17'd58643;
+      7'd56: return 17'd59434;
+      7'd57: return 17'd60219;
+      7'd58: return 17'd60997;
+      7'd59: return 17'd61769;
+      7'd60: return 17'd62534;
+      7'd61: return 17'd63294;
+      7'd62: return 17'd64047;
+      7'd63: return 17'd64794;
+      default: return 17'd65536;
+    endcase
+  endfunction
+
+  // The magnitude is the ones' complement plus the sign bit. One more row
+  // adds sign * (2 * complement + 1) to the square of the complement.
+  function automatic logic [30:0] entry_square(input logic [15:0] value);
+    logic [14:0] complement;
+    logic [30:0] row;
+    logic [30:0] total;
+    complement = value[14:0] ^ {15{value[15]}};
+    total = '0;
+    for (int i = 0; i < 15; i++) begin
+      row = '0;
+      row[2 * i] = complement[i];
+      for (int j = i + 1; j < 15; j++) begin
+        row[i + j + 1] = complement[i] & complement[j];
+      end
+      total = total + row;
+    end
+    row = {15'b0, complement & {15{value[15]}}, value[15]};
+    total = total + row;
+    return total;
+  endfunction
+
+  function automatic logic [53:0] alpha_square_rows(input logic [26:0] value, input int first, input int last);
+    logic [53:0] row;
+    logic [53:0] total;
+    total = '0;
+    for (int i = first; i <= last; i++) begin
+      row = '0;
+      row[2 * i] = value[i];
+      for (int j = i + 1; j < 27; j++) begin
+        row[i + j + 1] = value[i] & value[j];
+      end
+      total = total + row;
+    end
+    return total;
+  endfunction
+
+  function automatic logic [5:0] leading_zeros(input logic [63:0] value);
+    logic [31:0] found1;
+    logic [31:0][0:0] zeros1;
+    logic [15:0] found2;
+    logic [15:0][1:0] zeros2;
+    logic [7:0] found3;
+    logic [7:0][2:0] zeros3;
+    logic [3:0] found4;
+    logic [3:0][3:0] zeros4;
+    logic found5;
+    logic [1:0][4:0] zeros5;
+    for (int n = 0; n < 32; n++) begin
+      found1[n] = value[2 * n + 1] | value[2 * n];
+      zeros1[n] = ~value[2 * n + 1];
+    end
+    for (int n = 0; n < 16; n++) begin
+      found2[n] = found1[2 * n + 1] | found1[2 * n];
+      zeros2[n] = found1[2 * n + 1] ? {1'b0, zeros1[2 * n + 1]} : {1'b1, zeros1[2 * n]};
+    end
+    for (int n = 0; n < 8; n++) begin
+      found3[n] = found2[2 * n + 1] | found2[2 * n];
+      zeros3[n] = found2[2 * n + 1] ? {1'b0, zeros2[2 * n + 1]} : {1'b1, zeros2[2 * n]};
+    end
+    for (int n = 0; n < 4; n++) begin
+      found4[n] = found3[2 * n + 1] | found3[2 * n];
+      zeros4[n] = found3[2 * n + 1] ? {1'b0, zeros3[2 * n + 1]} : {1'b1, zeros3[2 * n]};
+    end
+    for (int n = 0; n < 2; n++) begin
+      zeros5[n] = found4[2 * n + 1] ? {1'b0, zeros4[2 * n + 1]} : {1'b1, zeros4[2 * n]};
+    end
+    found5 = found4[3] | found4[2];
+    return found5 ? {1'b0, zeros5[1]} : {1'b1, zeros5[0]};
+  endfunction
+
+  // clock gate
+  logic gated_clk;
+  logic busy;
+  logic clock_enable;
+
+  // Entries are taken only between group_start and the result. Nothing is in
+  // flight while busy is low, and the gate may close.
+  assign clock_enable = ~rst_n | busy | group_start;
+
+  gre_clock_gate gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // group parameters
+  logic [14:0] lambda;
+  logic [23:0] sigma2;
+  logic [15:0] power;
+  logic [7:0] tag;
+  logic [1:0] pool;
+  logic [5:0] flags_in;
+  logic signed [7:0] fz_limited;
+  logic [5:0] shift_column;
+  logic [6:0] edge_column;
+  logic [5:0] shift_noise;
+  logic [5:0] edge_noise;
+  logic [5:0] shift_lambda;
+  logic [5:0] edge_leak;
+  logic [5:0] edge_alpha;
+
+  // Clamp fz to -19..28, the range the series produces, because the
+  // shifters cover no more.
+  always_comb begin
+    fz_limited = group_fz;
+    if (group_fz < -8'sd19) begin
+      fz_limited = -8'sd19;
+    end
+    if (group_fz > 8'sd28) begin
+      fz_limited = 8'sd28;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (group_start) begin
+      lambda <= group_lambda;
+      sigma2 <= group_sigma2;
+      power <= group_power;
+      tag <= group_tag;
+      pool <= group_pool;
+      flags_in <= group_flags;
+      shift_column <= 6'(fz_limited + 8'sd35);
+      edge_column <= 7'(fz_limited + 8'sd40);
+      shift_noise <= 6'(fz_limited + 8'sd19);
+      edge_noise <= 6'(fz_limited + 8'sd24);
+      shift_lambda <= (fz_limited < -8'sd17) ? 6'd0 : 6'(fz_limited + 8'sd17);
+      edge_leak <= (fz_limited < -8'sd16) ? 6'd0 : 6'(fz_limited + 8'sd16);
+      edge_alpha <= (fz_limited < -8'sd3) ? 6'd0 : 6'(fz_limited + 8'sd3);
+    end
+  end
+
+  // entry squares
+  logic [LANES-1:0] square_valid;
+  logic [LANES-1:0][2:0] square_column;
+  logic [LANES-1:0] square_diagonal;
+  logic [LANES-1:0][30:0] square_real;
+  logic [LANES-1:0][30:0] square_imag;
+  logic [LANES-1:0][15:0] entry_real;
+  logic [LANES-1:0] entry_diagonal;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : squares
+    assign entry_real[lane] = z_entry[lane][15:0];
+    assign entry_diagonal[lane] = z_valid[lane] && z_row[lane] == z_col[lane];
+
+    always_ff @(posedge gated_clk) begin
+      square_column[lane] <= z_col[lane];
+      square_diagonal[lane] <= z_row[lane] == z_col[lane];
+      square_real[lane] <= entry_square(z_entry[lane][15:0]);
+      square_imag[lane] <= entry_square(z_entry[lane][31:16]);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      square_valid <= '0;
+    end else begin
+      square_valid <= z_valid & {LANES{busy | group_start}};
+    end
+  end
+
+  // lane sums
+  logic [LANES-1:0] lane_valid;
+  logic [LANES-1:0][2:0] lane_column;
+  logic [LANES-1:0][31:0] lane_power;
+
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_column[lane] <= square_column[lane];
+      lane_power[lane] <= {1'b0, square_real[lane]} + {1'b0, square_imag[lane]};
+    end
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else begin
+      lane_valid <= square_valid;
+    end
+  end
+
+  // diagonal terms, counts and column power
+  logic [7:0][15:0] diagonal_real;
+  logic [7:0][30:0] diagonal_square;
+  logic [7:0][3:0] column_count;
+  logic [7:0] column_done;
+  logic [7:0][34:0] column_power;
+
+  for (genvar column = 0; column < 8; column++) begin : columns
+    logic real_hit;
+    logic [15:0] real_value;
+    logic square_hit;
+    logic [30:0] square_value;
+    logic count_hit;
+    logic [31:0] addend;
+
+    always_comb begin
+      real_hit = 1'b0;
+      real_value = '0;
+      square_hit = 1'b0;
+      square_value = '0;
+      count_hit = 1'b0;
+      addend = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (entry_diagonal[lane] && z_col[lane] == 3'(column)) begin
+          real_hit = 1'b1;
+          real_value = entry_real[lane];
+        end
+        if (square_valid[lane] && square_diagonal[lane] && square_column[lane] == 3'(column)) begin
+          square_hit = 1'b1;
+          square_value = square_real[lane];
+        end
+        if (square_valid[lane] && square_column[lane] == 3'(column)) begin
+          count_hit = 1'b1;
+        end
+        if (lane_valid[lane] && lane_column[lane] == 3'(column)) begin
+          addend = addend | lane_power[lane];
+        end
+      end
+    end
+
+    assign column_done[column] = column_count[column][3];
+
+    always_ff @(posedge gated_clk) begin
+      if (real_hit) begin
+        diagonal_real[column] <= real_value;
+      end
+      if (square_hit) begin
+        diagonal_square[column] <= square_value;
+      end
+      if (!rst_n || group_start) begin
+        column_count[column] <= '0;
+      end else begin
+        column_count[column] <= column_count[column] + {3'b0, count_hit};
+      end
+      if (group_start) begin
+        column_power[column] <= '0;
+      end else begin
+        column_power[column] <= column_power[column] + {3'b0, addend};
+      end
+    end
+  end
+
+  // layer issue
+  // Layers enter the pipeline a multiple of three cycles apart, because
+  // every shared multiplier serves each layer at fixed stage offsets.
+  logic [7:0] column_issued;
+  logic [7:0] column_ready;
+  logic [2:0] ready_first;
+  logic issue;
+  logic issue_started;
+  logic [1:0] issue_phase;
+  logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0][2:0] stage_layer;
+
+  assign column_ready = column_done & ~column_issued;
+
+  always_comb begin
+    ready_first = '0;
+    for (int column = 7; column >= 0; column--) begin
+      if (column_ready[column]) begin
+        ready_first = 3'(column);
+      end
+    end
+  end
+
+  assign issue = (|column_ready) && issue_phase == 2'd0;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || group_start) begin
+      column_issued <= '0;
+      issue_started <= 1'b0;
+      issue_phase <= 2'd0;
+    end else if (issue) begin
+      column_issued[ready_first] <= 1'b1;
+      issue_started <= 1'b1;
+      issue_phase <= 2'd1;
+    end else if (issue_started) begin
+      issue_phase <= (issue_phase == 2'd2) ? 2'd0 : issue_phase + 2'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    stage_layer <= {stage_layer[STAGES-2:0], ready_first};
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], issue};
+    end
+  end
+
+  // fetch
+  logic [34:0] fetch_power;
+  logic [34:0] fetch_leakage_power;
+  logic fetch_real_negative;
+  logic [15:0] fetch_real_magnitude;
+  logic [15:0] fetch_real;
+  logic held_real_negative;
+  logic [15:0] held_real_magnitude;
+
+  assign fetch_real = diagonal_real[stage_layer[0]];
+
+  always_ff @(posedge gated_clk) begin
+    if (stage_valid[0]) begin
+      fetch_power <= column_power[stage_layer[0]];
+      fetch_leakage_power <= column_power[stage_layer[0]] - {4'b0, diagonal_square[stage_layer[0]]};
+      fetch_real_negative <= fetch_real[15];
+      fetch_real_magnitude <= fetch_real[15] ? -fetch_real : fetch_real;
+    end
+    if (stage_valid[2]) begin
+      held_real_negative <= fetch_real_negative;
+      held_real_magnitude <= fetch_real_magnitude;
+    end
+  end
+
+  // multiplier a for q, v, n
+  logic [14:0] left_a;
+  logic [34:0] right_a;
+  logic [42:0] product_a_low;
+  logic [41:0] product_a_high;
+  logic [49:0] product_a;
+  logic [40:0] window_a;
+  logic overflow_a;
+  logic [40:0] rounded_a;
+  logic [39:0] result_a;
+  logic [14:0] noise_difference;
+
+  always_comb begin
+    left_a = stage_valid[6] ? noise_difference : lambda;
+    right_a = {11'b0, sigma2};
+    if (stage_valid[1]) begin
+      right_a = fetch_leakage_power;
+    end
+    if (stage_valid[2]) begin
+      right_a = fetch_power;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    product_a_low <= left_a[7:0] * right_a;
+    product_a_high <= left_a[14:8] * right_a;
+    product_a <= {7'b0, product_a_low} + {product_a_high, 8'b0};
+  end
+
+  always_comb begin
+    logic [5:0] shift;
+    logic [6:0] edge_position;
+    logic [85:0] extended;
+    shift = stage_valid[8] ? shift_noise : shift_column;
+    edge_position = stage_valid[8] ? {1'b0, edge_noise} : edge_column;
+    extended = {product_a, 36'b0};
+    window_a = 41'(extended >> shift);
+    overflow_a = |(product_a & ({50{1'b1}} << edge_position));
+    rounded_a = {1'b0, window_a[40:1]} + {40'b0, window_a[0]};
+  end
+
+  always_ff @(posedge gated_clk) begin
+    result_a <= (overflow_a || rounded_a[40]) ? {40{1'b1}} : rounded_a[39:0];
+  end
+
+  // noise difference
+  logic layer_negative;
+
+  always_comb begin
+    layer_negative = held_real_negative || result_a[39:16] != '0 || result_a[15:0] > held_real_magnitude;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    noise_difference <= layer_negative ? 15'd0 : 15'(held_real_magnitude - result_a[15:0]);
+  end
+
+  // multiplier b for alpha, l
+  logic [39:0] right_b;
+  logic [47:0] product_b_low;
+  logic [46:0] product_b_high;
+  logic [54:0] product_b;
+  logic [40:0] window_b;
+  logic overflow_alpha;
+  logic overflow_leak;
+  logic [40:0] rounded_b;
+  logic [39:0] result_b;
+
+  assign right_b = stage_valid[4] ? result_a : {24'b0, fetch_real_magnitude};
+
+  always_ff @(posedge gated_clk) begin
+    product_b_low <= lambda[7:0] * right_b;
+    product_b_high <= lambda[14:8] * right_b;
+    product_b <= {7'b0, product_b_low} + {product_b_high, 8'b0};
+  end
+
+  always_comb begin
+    logic [96:0] extended;
+    extended = {product_b, 42'b0};
+    window_b = 41'(extended >> shift_lambda);
+    overflow_leak = |(product_b & ({55{1'b1}} << edge_leak));
+    overflow_alpha = |(product_b & ({55{1'b1}} << edge_alpha));
+    rounded_b = {1'b0, window_b[40:1]} + {40'b0, window_b[0]};
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (stage_valid[4]) begin
+      result_b <= (overflow_alpha || rounded_b[27]) ? {13'b0, {27{1'b1}}} : {13'b0, rounded_b[26:0]};
+    end else begin
+      result_b <= (overflow_leak || rounded_b[40]) ? {40{1'b1}} : rounded_b[39:0];
+    end
+  end
+
+  // signal term
+  // u^2 = 2^48 - 2^25 alpha + alpha^2, and alpha is squared instead of u
+  // because it is one bit narrower. The linear terms join the rounding add.
+  // s stays below 2^31, which leaves its clamp at 2^32 - 1 unused.
+  logic [53:0] alpha_square_high;
+  logic [53:0] alpha_square_low;
+  logic [26:0] alpha_magnitude;
+  logic alpha_negative;
+  logic [56:0] signal_linear;
+  logic [30:0] signal;
+
+  always_ff @(posedge gated_clk) begin
+    alpha_square_low <= alpha_square_rows(result_b[26:0], 0, 8);
+    alpha_square_high <= alpha_square_rows(result_b[26:0], 9, 26);
+    alpha_magnitude <= result_b[26:0];
+    alpha_negative <= held_real_negative;
+  end
+
+  assign signal_linear = {5'b0, alpha_magnitude, 25'b0} ^ {57{~alpha_negative}};
+
+  always_ff @(posedge gated_clk) begin
+    if (stage_valid[6]) begin
+      signal <= 31'(({3'b0, alpha_square_low} + {3'b0, alpha_square_high} + signal_linear + 57'(~alpha_negative) + 57'h1_0000_0080_0000) >> 24);
+    end
+  end
+
+  // multiplier c for P l, P s
+  logic [39:0] right_c;
+  logic [47:0] product_c_low;
+  logic [47:0] product_c_high;
+  logic [55:0] product_c;
+
+  assign right_c = stage_valid[7] ? result_b : {9'b0, signal};
+
+  always_ff @(posedge gated_clk) begin
+    product_c_low <= power[7:0] * right_c;
+    product_c_high <= power[15:8] * right_c;
+    product_c <= {8'b0, product_c_low} + {product_c_high, 8'b0};
+  end
+
+  // numerator and denominator
+  logic [56:0] denominator_sum;
+  logic [49:0] numerator_sum;
+
+  always_ff @(posedge gated_clk) begin
+    denominator_sum <= {1'b0, product_c} + {9'b0, result_a, 8'b0} + 57'd128;
+    numerator_sum <= 50'(({2'b0, product_c} + {1'b0, denominator_sum}) >> 8);
+  end
+
+  // logarithm
+  logic [43:0] log_input;
+  logic [43:0] log_value;
+  logic [5:0] log_zeros;
+  logic log_empty;
+  logic [15:0] log_normalized;
+  logic [5:0] log_index;
+  logic [9:0] log_fraction;
+  logic [5:0] log_exponent;
+  logic index_empty;
+  logic [63:0][10:0] log_steps;
+  logic [15:0] table_base;
+  logic [10:0] table_step;
+  logic [9:0] table_fraction;
+  logic [5:0] table_exponent;
+  logic table_empty;
+  logic [33:0] log_offset;
+  logic [23:0] log_result;
+  logic log_result_empty;
+
+  always_comb begin
+    if (stage_valid[10]) begin
+      log_input = (denominator_sum[56:52] != '0) ? {44{1'b1}} : denominator_sum[51:8];
+    end else begin
+      log_input = (numerator_sum[49:44] != '0) ? {44{1'b1}} : numerator_sum[43:0];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    log_value <= log_input;
+    log_zeros <= leading_zeros({log_input, 20'hf_ffff});
+    log_empty <= log_input == '0;
+  end
+
+  assign log_normalized = 16'((log_value << log_zeros) >> 27);
+
+  always_ff @(posedge gated_clk) begin
+    log_index <= log_normalized[15:10];
+    log_fraction <= log_normalized[9:0];
+    log_exponent <= 6'd43 - log_zeros;
+    index_empty <= log_empty;
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : steps
+    assign log_steps[i] = 11'(log_table(7'(i + 1)) - log_table(7'(i)));
+  end
+
+  always_ff @(posedge gated_clk) begin
+    table_base <= 16'(log_table({1'b0, log_index}));
+    table_step <= log_steps[log_index];
+    table_fraction <= log_fraction;
+    table_exponent <= log_exponent;
+    table_empty <= index_empty;
+  end
+
+  // The numerator's logarithm arrives one cycle after the denominator's, so
+  // 128 - LOG(De) is added to it before the interpolation is rounded. The
+  // offset is a multiple of 2^10 and passes through the shift exactly.
+  assign log_offset = stage_valid[14] ? {24'd128 - log_result, 10'b0} : '0;
+
+  always_ff @(posedge gated_clk) begin
+    log_result <= 24'(({2'b0, table_exponent, table_base, 10'b0} + table_step * table_fraction + 34'd512 + log_offset) >> 10);
+    log_result_empty <= table_empty;
+  end
+
+  // rate and sum
+  logic log_previous_empty;
+  logic rate_saturated;
+  logic [11:0] rate;
+  logic [7:0][11:0] rates;
+  logic [14:0] rate_sum;
+  logic saturated_seen;
+  logic negative_seen;
+  logic overflow_seen;
+  logic [3:0] layers_done;
+
+  always_ff @(posedge gated_clk) begin
+    log_previous_empty <= log_result_empty;
+  end
+
+  always_comb begin
+    rate_saturated = 1'b0;
+    if (log_result_empty) begin
+      rate = '0;
+    end else if (log_previous_empty) begin
+      rate = 12'd4095;
+      rate_saturated = 1'b1;
+    end else if (log_result[23]) begin
+      rate = '0;
+    end else if (log_result[22:20] != '0) begin
+      rate = 12'd4095;
+      rate_saturated = 1'b1;
+    end else begin
+      rate = log_result[19:8];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (group_start) begin
+      rates <= '0;
+      rate_sum <= '0;
+      saturated_seen <= 1'b0;
+      negative_seen <= 1'b0;
+      overflow_seen <= z_overflow;
+    end else begin
+      if (stage_valid[15]) begin
+        rates[stage_layer[15]] <= rate;
+        rate_sum <= rate_sum + {3'b0, rate};
+      end
+      if (stage_valid[15] && rate_saturated) begin
+        saturated_seen <= 1'b1;
+      end
+      if (stage_valid[5] && layer_negative) begin
+        negative_seen <= 1'b1;
+      end
+      if (z_overflow && busy) begin
+        overflow_seen <= 1'b1;
+      end
+    end
+  end
+
+  // completion
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      result_valid <= 1'b0;
+      layers_done <= '0;
+    end else begin
+      result_valid <= stage_valid[15] && layers_done == 4'd7;
+      if (group_start) begin
+        busy <= 1'b1;
+        layers_done <= '0;
+      end else begin
+        if (result_valid) begin
+          busy <= 1'b0;
+        end
+        layers_done <= layers_done + {3'b0, stage_valid[15]};
+      end
+    end
+  end
+
+  // result word
+  always_comb begin
+    result_data = '0;
+    for (int layer = 0; layer < 8; layer++) begin
+      result_data[RSP_RATE_WIDTH * layer +: RSP_RATE_WIDTH] = rates[layer];
+    end
+    result_data[RSP_SUM_LSB +: RSP_SUM_WIDTH] = rate_sum;
+    result_data[RSP_TAG_LSB +: 8] = tag;
+    result_data[RSP_POOL_LSB +: 2] = pool;
+    result_data[RSP_FLAG_DUP] = flags_in[0];
+    result_data[RSP_FLAG_SAT] = flags_in[1] | saturated_seen;
+    result_data[RSP_FLAG_NEG] = flags_in[2] | negative_seen;
+    result_data[RSP_FLAG_ZERO] = flags_in[3];
+    result_data[RSP_FLAG_DOM] = flags_in[4];
+    result_data[RSP_FLAG_OVF] = flags_in[5] | overflow_seen;
+  end
+
+endmodule

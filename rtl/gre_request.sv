@@ -1,0 +1,168 @@
+module gre_request (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic req_valid,
+  output logic req_ready,
+  input  logic [39:0] req_users,
+  input  logic [7:0] req_tag,
+  input  logic set_valid,
+  input  logic [31:0] set_lambda,
+  input  logic [31:0] set_sigma2,
+  input  logic [15:0] set_power,
+  input  logic load_done,
+  output logic build_start,
+  input  logic build_busy,
+  input  logic build_done,
+  input  logic [4:0] pool_exponent,
+  output logic pool_valid,
+  output logic [1:0] pool_count,
+  output logic build_waiting,
+  output logic group_valid,
+  input  logic group_ready,
+  output logic [39:0] group_users,
+  output logic [7:0] group_tag,
+  output logic [14:0] group_lambda,
+  output logic [23:0] group_sigma2,
+  output logic [15:0] group_power,
+  output logic [1:0] group_pool,
+  input  logic result_valid,
+  input  logic response_taken
+);
+
+  localparam int SLOT_WIDTH = $clog2(gre_pkg::RESULT_SLOTS + 1);
+  localparam logic [SLOT_WIDTH-1:0] SLOTS = SLOT_WIDTH'(gre_pkg::RESULT_SLOTS);
+
+  logic ready;
+  logic accept;
+  logic held_valid;
+  logic held_valid_next;
+  logic move;
+  logic load_pending;
+  logic pool_valid_next;
+  logic waiting_next;
+  logic [SLOT_WIDTH-1:0] slots_used;
+  logic [SLOT_WIDTH-1:0] slots_used_next;
+  logic [SLOT_WIDTH-1:0] in_flight;
+  logic start_now;
+
+  assign req_ready = ready && rst_n;
+  assign accept = req_valid && ready;
+  assign move = held_valid && (!group_valid || group_ready);
+  assign held_valid_next = accept || (held_valid && !move);
+
+  // pool and build state
+  assign start_now = load_pending && !build_start && !build_busy && in_flight == '0;
+  assign pool_valid_next = pool_valid || build_done;
+  assign waiting_next = load_pending || load_done || build_start || build_busy;
+  assign build_waiting = load_pending || build_start || build_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_pending <= 1'b0;
+      build_start <= 1'b0;
+      pool_valid <= 1'b0;
+      pool_count <= '0;
+    end else begin
+      build_start <= start_now;
+      pool_valid <= pool_valid_next;
+      if (load_done) begin
+        load_pending <= 1'b1;
+      end else if (start_now) begin
+        load_pending <= 1'b0;
+      end
+      if (build_done) begin
+        pool_count <= pool_count + 2'd1;
+      end
+    end
+  end
+
+  // credits
+  // a slot is held from acceptance until the result leaves at the port, so the
+  // response queue can always take the result
+  assign slots_used_next = slots_used + SLOT_WIDTH'(accept) - SLOT_WIDTH'(response_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slots_used <= '0;
+      in_flight <= '0;
+      ready <= 1'b0;
+    end else begin
+      slots_used <= slots_used_next;
+      in_flight <= in_flight + SLOT_WIDTH'(accept) - SLOT_WIDTH'(result_valid);
+      ready <= set_valid && pool_valid_next && !waiting_next && slots_used_next < SLOTS && !held_valid_next;
+    end
+  end
+
+  // input register
+  // the rounding offsets are added here so that the next stage only shifts
+  logic [31:0] sigma2_half;
+  logic [31:0] lambda_half;
+  logic signed [5:0] sigma2_shift;
+  logic [39:0] held_users;
+  logic [7:0] held_tag;
+  logic [32:0] held_lambda;
+  logic [32:0] held_sigma2;
+  logic [15:0] held_power;
+  logic [1:0] held_pool;
+
+  assign sigma2_shift = 6'(pool_exponent) - 6'sd8;
+
+  always_comb begin
+    lambda_half = '0;
+    if (pool_exponent != 5'd0) begin
+      lambda_half[pool_exponent - 5'd1] = 1'b1;
+    end
+    sigma2_half = '0;
+    if (sigma2_shift > 6'sd0) begin
+      sigma2_half[pool_exponent - 5'd9] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= held_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      held_users <= req_users;
+      held_tag <= req_tag;
+      held_lambda <= {1'b0, set_lambda} + {1'b0, lambda_half};
+      held_sigma2 <= {1'b0, set_sigma2} + {1'b0, sigma2_half};
+      held_power <= set_power;
+      held_pool <= pool_count;
+    end
+  end
+
+  // group register
+  logic [32:0] lambda_shifted;
+  logic [40:0] sigma2_shifted;
+
+  assign lambda_shifted = held_lambda >> pool_exponent;
+  assign sigma2_shifted = (sigma2_shift > 6'sd0) ? {8'd0, held_sigma2 >> sigma2_shift} : {8'd0, held_sigma2} << (-sigma2_shift);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+    end else if (move) begin
+      group_valid <= 1'b1;
+    end else if (group_ready) begin
+      group_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      group_users <= held_users;
+      group_tag <= held_tag;
+      group_lambda <= (lambda_shifted > 33'd32767) ? 15'd32767 : lambda_shifted[14:0];
+      group_sigma2 <= (sigma2_shifted > 41'hFF_FFFF) ? 24'hFF_FFFF : sigma2_shifted[23:0];
+      group_power <= held_power;
+      group_pool <= held_pool;
+    end
+  end
+
+endmodule
