@@ -21,7 +21,7 @@ module gre_rate
   output logic [127:0] result_data
 );
 
-  localparam int STAGES = 16;
+  localparam int STAGES = 17;
 
   function automatic logic [16:0] log_table(input logic [6:0] index);
     case (index)
@@ -93,40 +93,84 @@ module gre_rate
     endcase
   endfunction
 
-  // The magnitude is the ones' complement plus the sign bit. One more row
-  // adds sign * (2 * complement + 1) to the square of the complement.
-  function automatic logic [30:0] entry_square(input logic [15:0] value);
+  // Rows of the folded square of a 16-bit signed value, 64 bits a row. The
+  // magnitude is the ones' complement plus the sign bit, so one more row adds
+  // sign * (2 * complement + 1). Row i is packed with row i + 8 because their
+  // bits never overlap.
+  function automatic logic [575:0] square_rows(input logic [15:0] value);
     logic [14:0] complement;
-    logic [30:0] row;
-    logic [30:0] total;
+    logic [575:0] rows;
     complement = value[14:0] ^ {15{value[15]}};
-    total = '0;
+    rows = '0;
     for (int i = 0; i < 15; i++) begin
-      row = '0;
-      row[2 * i] = complement[i];
+      rows[64 * (i % 8) + 2 * i] = complement[i];
       for (int j = i + 1; j < 15; j++) begin
-        row[i + j + 1] = complement[i] & complement[j];
+        rows[64 * (i % 8) + i + j + 1] = complement[i] & complement[j];
       end
-      total = total + row;
     end
-    row = {15'b0, complement & {15{value[15]}}, value[15]};
-    total = total + row;
-    return total;
+    rows[512 +: 16] = {complement & {15{value[15]}}, value[15]};
+    return rows;
   endfunction
 
-  function automatic logic [53:0] alpha_square_rows(input logic [26:0] value, input int first, input int last);
-    logic [53:0] row;
-    logic [53:0] total;
-    total = '0;
-    for (int i = first; i <= last; i++) begin
-      row = '0;
-      row[2 * i] = value[i];
+  function automatic logic [895:0] alpha_square_rows(input logic [26:0] value);
+    logic [895:0] rows;
+    rows = '0;
+    for (int i = 0; i < 27; i++) begin
+      rows[64 * (i % 14) + 2 * i] = value[i];
       for (int j = i + 1; j < 27; j++) begin
-        row[i + j + 1] = value[i] & value[j];
+        rows[64 * (i % 14) + i + j + 1] = value[i] & value[j];
       end
-      total = total + row;
     end
-    return total;
+    return rows;
+  endfunction
+
+  // carry-save reduction
+  // The first count rows of 64 bits are reduced by 3:2 compressors until two
+  // remain, the sum in bits 63:0 and the carry in bits 127:64. The result is
+  // exact modulo 2^64.
+  function automatic logic [127:0] compress(input logic [1535:0] rows, input int count);
+    logic [1535:0] level;
+    logic [1535:0] next;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] third;
+    int remaining;
+    int groups;
+    level = rows;
+    remaining = count;
+    for (int step = 0; step < 8; step++) begin
+      if (remaining > 2) begin
+        groups = remaining / 3;
+        next = '0;
+        for (int group = 0; group < 8; group++) begin
+          if (group < groups) begin
+            first = level[192 * group +: 64];
+            second = level[192 * group + 64 +: 64];
+            third = level[192 * group + 128 +: 64];
+            next[128 * group +: 64] = first ^ second ^ third;
+            next[128 * group + 64 +: 64] = {(first[62:0] & second[62:0]) | (first[62:0] & third[62:0]) | (second[62:0] & third[62:0]), 1'b0};
+          end
+        end
+        for (int extra = 0; extra < 2; extra++) begin
+          if (extra < remaining - 3 * groups) begin
+            next[64 * (2 * groups + extra) +: 64] = level[64 * (3 * groups + extra) +: 64];
+          end
+        end
+        remaining = remaining - groups;
+        level = next;
+      end
+    end
+    return level[127:0];
+  endfunction
+
+  function automatic logic [127:0] multiply_rows(input logic [15:0] left, input logic [39:0] right, input logic [63:0] constant);
+    logic [1535:0] rows;
+    rows = '0;
+    for (int i = 0; i < 16; i++) begin
+      rows[64 * i +: 64] = left[i] ? {24'b0, right} << i : '0;
+    end
+    rows[1024 +: 64] = constant;
+    return compress(rows, 17);
   endfunction
 
   function automatic logic [5:0] leading_zeros(input logic [63:0] value);
@@ -189,11 +233,13 @@ module gre_rate
   logic signed [7:0] fz_limited;
   logic [5:0] shift_column;
   logic [6:0] edge_column;
+  logic [27:0] round_column;
   logic [5:0] shift_noise;
   logic [5:0] edge_noise;
-  logic [5:0] shift_lambda;
+  logic [11:0] round_noise;
   logic [5:0] edge_leak;
   logic [5:0] edge_alpha;
+  logic [3:0] round_lambda;
 
   // Clamp fz to -19..28, the range the series produces, because the
   // shifters cover no more.
@@ -207,6 +253,10 @@ module gre_rate
     end
   end
 
+  // A product p rounded at k is (p + 2^(k-1)) >> k for k > 0, so the half
+  // is added as one more row of the multiplier. The shifters move the window
+  // by k + 35 for q, v and n, and by k + 43 for alpha and l, where k = fz,
+  // fz - 16 or fz - 24.
   always_ff @(posedge gated_clk) begin
     if (group_start) begin
       lambda <= group_lambda;
@@ -217,32 +267,42 @@ module gre_rate
       flags_in <= group_flags;
       shift_column <= 6'(fz_limited + 8'sd35);
       edge_column <= 7'(fz_limited + 8'sd40);
+      round_column <= (fz_limited > 8'sd0) ? 28'(28'd1 << (fz_limited - 8'sd1)) : '0;
       shift_noise <= 6'(fz_limited + 8'sd19);
       edge_noise <= 6'(fz_limited + 8'sd24);
-      shift_lambda <= (fz_limited < -8'sd17) ? 6'd0 : 6'(fz_limited + 8'sd17);
+      round_noise <= (fz_limited > 8'sd16) ? 12'(12'd1 << (fz_limited - 8'sd17)) : '0;
       edge_leak <= (fz_limited < -8'sd16) ? 6'd0 : 6'(fz_limited + 8'sd16);
       edge_alpha <= (fz_limited < -8'sd3) ? 6'd0 : 6'(fz_limited + 8'sd3);
+      round_lambda <= (fz_limited > 8'sd24) ? 4'(4'd1 << (fz_limited - 8'sd25)) : '0;
     end
   end
 
   // entry squares
   logic [LANES-1:0] square_valid;
   logic [LANES-1:0][2:0] square_column;
-  logic [LANES-1:0] square_diagonal;
-  logic [LANES-1:0][30:0] square_real;
-  logic [LANES-1:0][30:0] square_imag;
+  logic [LANES-1:0][31:0] square_sum;
+  logic [LANES-1:0][31:0] square_carry;
   logic [LANES-1:0][15:0] entry_real;
   logic [LANES-1:0] entry_diagonal;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : squares
+    logic [1535:0] rows;
+    logic [127:0] reduced;
+
     assign entry_real[lane] = z_entry[lane][15:0];
     assign entry_diagonal[lane] = z_valid[lane] && z_row[lane] == z_col[lane];
 
+    always_comb begin
+      rows = '0;
+      rows[575:0] = square_rows(z_entry[lane][15:0]);
+      rows[1151:576] = square_rows(z_entry[lane][31:16]);
+      reduced = compress(rows, 18);
+    end
+
     always_ff @(posedge gated_clk) begin
       square_column[lane] <= z_col[lane];
-      square_diagonal[lane] <= z_row[lane] == z_col[lane];
-      square_real[lane] <= entry_square(z_entry[lane][15:0]);
-      square_imag[lane] <= entry_square(z_entry[lane][31:16]);
+      square_sum[lane] <= reduced[31:0];
+      square_carry[lane] <= reduced[95:64];
     end
   end
 
@@ -262,7 +322,7 @@ module gre_rate
   always_ff @(posedge gated_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_column[lane] <= square_column[lane];
-      lane_power[lane] <= {1'b0, square_real[lane]} + {1'b0, square_imag[lane]};
+      lane_power[lane] <= square_sum[lane] + square_carry[lane];
     end
     if (!rst_n) begin
       lane_valid <= '0;
@@ -273,7 +333,6 @@ module gre_rate
 
   // diagonal terms, counts and column power
   logic [7:0][15:0] diagonal_real;
-  logic [7:0][30:0] diagonal_square;
   logic [7:0][3:0] column_count;
   logic [7:0] column_done;
   logic [7:0][34:0] column_power;
@@ -281,26 +340,18 @@ module gre_rate
   for (genvar column = 0; column < 8; column++) begin : columns
     logic real_hit;
     logic [15:0] real_value;
-    logic square_hit;
-    logic [30:0] square_value;
     logic count_hit;
     logic [31:0] addend;
 
     always_comb begin
       real_hit = 1'b0;
       real_value = '0;
-      square_hit = 1'b0;
-      square_value = '0;
       count_hit = 1'b0;
       addend = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (entry_diagonal[lane] && z_col[lane] == 3'(column)) begin
           real_hit = 1'b1;
           real_value = entry_real[lane];
-        end
-        if (square_valid[lane] && square_diagonal[lane] && square_column[lane] == 3'(column)) begin
-          square_hit = 1'b1;
-          square_value = square_real[lane];
         end
         if (square_valid[lane] && square_column[lane] == 3'(column)) begin
           count_hit = 1'b1;
@@ -316,9 +367,6 @@ module gre_rate
     always_ff @(posedge gated_clk) begin
       if (real_hit) begin
         diagonal_real[column] <= real_value;
-      end
-      if (square_hit) begin
-        diagonal_square[column] <= square_value;
       end
       if (!rst_n || group_start) begin
         column_count[column] <= '0;
@@ -387,17 +435,31 @@ module gre_rate
   logic fetch_real_negative;
   logic [15:0] fetch_real_magnitude;
   logic [15:0] fetch_real;
+  logic [34:0] real_square_sum;
+  logic [34:0] real_square_carry;
   logic held_real_negative;
   logic [15:0] held_real_magnitude;
+  logic [127:0] real_square;
 
   assign fetch_real = diagonal_real[stage_layer[0]];
+
+  always_comb begin
+    logic [1535:0] rows;
+    rows = '0;
+    rows[575:0] = square_rows(fetch_real);
+    real_square = compress(rows, 9);
+  end
 
   always_ff @(posedge gated_clk) begin
     if (stage_valid[0]) begin
       fetch_power <= column_power[stage_layer[0]];
-      fetch_leakage_power <= column_power[stage_layer[0]] - {4'b0, diagonal_square[stage_layer[0]]};
+      real_square_sum <= real_square[34:0];
+      real_square_carry <= real_square[98:64];
       fetch_real_negative <= fetch_real[15];
       fetch_real_magnitude <= fetch_real[15] ? -fetch_real : fetch_real;
+    end
+    if (stage_valid[1]) begin
+      fetch_leakage_power <= fetch_power - real_square_sum - real_square_carry;
     end
     if (stage_valid[2]) begin
       held_real_negative <= fetch_real_negative;
@@ -405,49 +467,55 @@ module gre_rate
     end
   end
 
-  // multiplier a for q, v, n
-  logic [14:0] left_a;
-  logic [34:0] right_a;
-  logic [42:0] product_a_low;
-  logic [41:0] product_a_high;
+  // multiplier a for v, q, n
+  logic [15:0] left_a;
+  logic [39:0] right_a;
+  logic [63:0] constant_a;
+  logic [127:0] rows_a;
+  logic [49:0] sum_a;
+  logic [49:0] carry_a;
   logic [49:0] product_a;
   logic [40:0] window_a;
   logic overflow_a;
-  logic [40:0] rounded_a;
   logic [39:0] result_a;
   logic [14:0] noise_difference;
 
   always_comb begin
-    left_a = stage_valid[6] ? noise_difference : lambda;
-    right_a = {11'b0, sigma2};
+    left_a = {1'b0, lambda};
+    right_a = {16'b0, sigma2};
+    constant_a = {36'b0, round_column};
+    if (stage_valid[6]) begin
+      left_a = {1'b0, noise_difference};
+      constant_a = {52'b0, round_noise};
+    end
     if (stage_valid[1]) begin
-      right_a = fetch_leakage_power;
+      right_a = {5'b0, fetch_power};
     end
     if (stage_valid[2]) begin
-      right_a = fetch_power;
+      right_a = {5'b0, fetch_leakage_power};
     end
+    rows_a = multiply_rows(left_a, right_a, constant_a);
   end
 
   always_ff @(posedge gated_clk) begin
-    product_a_low <= left_a[7:0] * right_a;
-    product_a_high <= left_a[14:8] * right_a;
-    product_a <= {7'b0, product_a_low} + {product_a_high, 8'b0};
+    sum_a <= rows_a[49:0];
+    carry_a <= rows_a[113:64];
+    product_a <= sum_a + carry_a;
   end
 
   always_comb begin
     logic [5:0] shift;
     logic [6:0] edge_position;
-    logic [85:0] extended;
+    logic [84:0] extended;
     shift = stage_valid[8] ? shift_noise : shift_column;
     edge_position = stage_valid[8] ? {1'b0, edge_noise} : edge_column;
-    extended = {product_a, 36'b0};
+    extended = {product_a, 35'b0};
     window_a = 41'(extended >> shift);
     overflow_a = |(product_a & ({50{1'b1}} << edge_position));
-    rounded_a = {1'b0, window_a[40:1]} + {40'b0, window_a[0]};
   end
 
   always_ff @(posedge gated_clk) begin
-    result_a <= (overflow_a || rounded_a[40]) ? {40{1'b1}} : rounded_a[39:0];
+    result_a <= (overflow_a || window_a[40]) ? {40{1'b1}} : window_a[39:0];
   end
 
   // noise difference
@@ -458,92 +526,114 @@ module gre_rate
   end
 
   always_ff @(posedge gated_clk) begin
-    noise_difference <= layer_negative ? 15'd0 : 15'(held_real_magnitude - result_a[15:0]);
+    if (stage_valid[4]) begin
+      noise_difference <= layer_negative ? 15'd0 : 15'(held_real_magnitude - result_a[15:0]);
+    end
   end
 
   // multiplier b for alpha, l
   logic [39:0] right_b;
-  logic [47:0] product_b_low;
-  logic [46:0] product_b_high;
+  logic [127:0] rows_b;
+  logic [54:0] sum_b;
+  logic [54:0] carry_b;
   logic [54:0] product_b;
   logic [40:0] window_b;
   logic overflow_alpha;
   logic overflow_leak;
-  logic [40:0] rounded_b;
   logic [39:0] result_b;
 
-  assign right_b = stage_valid[4] ? result_a : {24'b0, fetch_real_magnitude};
+  always_comb begin
+    right_b = stage_valid[5] ? result_a : {24'b0, fetch_real_magnitude};
+    rows_b = multiply_rows({1'b0, lambda}, right_b, {60'b0, round_lambda});
+  end
 
   always_ff @(posedge gated_clk) begin
-    product_b_low <= lambda[7:0] * right_b;
-    product_b_high <= lambda[14:8] * right_b;
-    product_b <= {7'b0, product_b_low} + {product_b_high, 8'b0};
+    sum_b <= rows_b[54:0];
+    carry_b <= rows_b[118:64];
+    product_b <= sum_b + carry_b;
   end
 
   always_comb begin
-    logic [96:0] extended;
-    extended = {product_b, 42'b0};
-    window_b = 41'(extended >> shift_lambda);
+    logic [97:0] extended;
+    extended = {product_b, 43'b0};
+    window_b = 41'(extended >> shift_noise);
     overflow_leak = |(product_b & ({55{1'b1}} << edge_leak));
     overflow_alpha = |(product_b & ({55{1'b1}} << edge_alpha));
-    rounded_b = {1'b0, window_b[40:1]} + {40'b0, window_b[0]};
   end
 
   always_ff @(posedge gated_clk) begin
-    if (stage_valid[4]) begin
-      result_b <= (overflow_alpha || rounded_b[27]) ? {13'b0, {27{1'b1}}} : {13'b0, rounded_b[26:0]};
+    if (stage_valid[3]) begin
+      result_b <= (overflow_alpha || window_b[27]) ? {13'b0, {27{1'b1}}} : {13'b0, window_b[26:0]};
     end else begin
-      result_b <= (overflow_leak || rounded_b[40]) ? {40{1'b1}} : rounded_b[39:0];
+      result_b <= (overflow_leak || window_b[40]) ? {40{1'b1}} : window_b[39:0];
     end
   end
 
   // signal term
   // u^2 = 2^48 - 2^25 alpha + alpha^2, and alpha is squared instead of u
-  // because it is one bit narrower. The linear terms join the rounding add.
-  // s stays below 2^31, which leaves its clamp at 2^32 - 1 unused.
-  logic [53:0] alpha_square_high;
-  logic [53:0] alpha_square_low;
-  logic [26:0] alpha_magnitude;
+  // because it is one bit narrower. s stays below 2^31, which leaves its
+  // clamp at 2^32 - 1 unused.
+  logic [53:0] alpha_square_sum;
+  logic [53:0] alpha_square_carry;
+  logic [127:0] alpha_square;
   logic alpha_negative;
+  logic [26:0] alpha_magnitude;
   logic [56:0] signal_linear;
   logic [30:0] signal;
 
+  always_comb begin
+    logic [1535:0] rows;
+    rows = '0;
+    rows[895:0] = alpha_square_rows(result_b[26:0]);
+    alpha_square = compress(rows, 14);
+  end
+
   always_ff @(posedge gated_clk) begin
-    alpha_square_low <= alpha_square_rows(result_b[26:0], 0, 8);
-    alpha_square_high <= alpha_square_rows(result_b[26:0], 9, 26);
-    alpha_magnitude <= result_b[26:0];
-    alpha_negative <= held_real_negative;
+    if (stage_valid[4]) begin
+      alpha_square_sum <= alpha_square[53:0];
+      alpha_square_carry <= alpha_square[117:64];
+      alpha_magnitude <= result_b[26:0];
+      alpha_negative <= held_real_negative;
+    end
   end
 
   assign signal_linear = {5'b0, alpha_magnitude, 25'b0} ^ {57{~alpha_negative}};
 
   always_ff @(posedge gated_clk) begin
-    if (stage_valid[6]) begin
-      signal <= 31'(({3'b0, alpha_square_low} + {3'b0, alpha_square_high} + signal_linear + 57'(~alpha_negative) + 57'h1_0000_0080_0000) >> 24);
+    if (stage_valid[5]) begin
+      signal <= 31'(57'({3'b0, alpha_square_sum} + {3'b0, alpha_square_carry} + signal_linear + 57'(~alpha_negative) + 57'h1_0000_0080_0000) >> 24);
     end
   end
 
-  // multiplier c for P l, P s
+  // multiplier c for P s, P l
+  // The rounding half of R(P l, 8) enters as a row and n joins the final
+  // add, so the product register holds 2^8 De before its shift.
   logic [39:0] right_c;
-  logic [47:0] product_c_low;
-  logic [47:0] product_c_high;
-  logic [55:0] product_c;
+  logic [127:0] rows_c;
+  logic [56:0] sum_c;
+  logic [56:0] carry_c;
+  logic [56:0] noise_c;
+  logic [56:0] product_c;
+  logic [56:0] signal_power;
+  logic [49:0] numerator;
 
-  assign right_c = stage_valid[7] ? result_b : {9'b0, signal};
-
-  always_ff @(posedge gated_clk) begin
-    product_c_low <= power[7:0] * right_c;
-    product_c_high <= power[15:8] * right_c;
-    product_c <= {8'b0, product_c_low} + {product_c_high, 8'b0};
+  always_comb begin
+    right_c = stage_valid[8] ? result_b : {9'b0, signal};
+    rows_c = multiply_rows(power, right_c, stage_valid[8] ? 64'd128 : 64'd0);
   end
 
-  // numerator and denominator
-  logic [56:0] denominator_sum;
-  logic [49:0] numerator_sum;
+  assign noise_c = stage_valid[9] ? {9'b0, result_a, 8'b0} : '0;
 
   always_ff @(posedge gated_clk) begin
-    denominator_sum <= {1'b0, product_c} + {9'b0, result_a, 8'b0} + 57'd128;
-    numerator_sum <= 50'(({2'b0, product_c} + {1'b0, denominator_sum}) >> 8);
+    sum_c <= rows_c[56:0];
+    carry_c <= rows_c[120:64];
+    product_c <= sum_c + carry_c + noise_c;
+    if (stage_valid[8]) begin
+      signal_power <= product_c;
+    end
+    if (stage_valid[10]) begin
+      numerator <= 50'(({1'b0, product_c} + {1'b0, signal_power}) >> 8);
+    end
   end
 
   // logarithm
@@ -562,15 +652,19 @@ module gre_rate
   logic [9:0] table_fraction;
   logic [5:0] table_exponent;
   logic table_empty;
+  logic [127:0] interpolation;
+  logic [33:0] interpolation_sum;
+  logic [33:0] interpolation_carry;
+  logic interpolation_empty;
   logic [33:0] log_offset;
   logic [23:0] log_result;
   logic log_result_empty;
 
   always_comb begin
     if (stage_valid[10]) begin
-      log_input = (denominator_sum[56:52] != '0) ? {44{1'b1}} : denominator_sum[51:8];
+      log_input = (product_c[56:52] != '0) ? {44{1'b1}} : product_c[51:8];
     end else begin
-      log_input = (numerator_sum[49:44] != '0) ? {44{1'b1}} : numerator_sum[43:0];
+      log_input = (numerator[49:44] != '0) ? {44{1'b1}} : numerator[43:0];
     end
   end
 
@@ -601,14 +695,31 @@ module gre_rate
     table_empty <= index_empty;
   end
 
+  always_comb begin
+    logic [1535:0] rows;
+    rows = '0;
+    for (int i = 0; i < 10; i++) begin
+      rows[64 * i +: 64] = table_fraction[i] ? {53'b0, table_step} << i : '0;
+    end
+    rows[640 +: 64] = {32'b0, table_exponent, table_base, 10'b0};
+    rows[704 +: 64] = 64'd512;
+    interpolation = compress(rows, 12);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    interpolation_sum <= interpolation[33:0];
+    interpolation_carry <= interpolation[97:64];
+    interpolation_empty <= table_empty;
+  end
+
   // The numerator's logarithm arrives one cycle after the denominator's, so
   // 128 - LOG(De) is added to it before the interpolation is rounded. The
   // offset is a multiple of 2^10 and passes through the shift exactly.
-  assign log_offset = stage_valid[14] ? {24'd128 - log_result, 10'b0} : '0;
+  assign log_offset = stage_valid[15] ? {24'd128 - log_result, 10'b0} : '0;
 
   always_ff @(posedge gated_clk) begin
-    log_result <= 24'(({2'b0, table_exponent, table_base, 10'b0} + table_step * table_fraction + 34'd512 + log_offset) >> 10);
-    log_result_empty <= table_empty;
+    log_result <= 24'(34'(interpolation_sum + interpolation_carry + log_offset) >> 10);
+    log_result_empty <= interpolation_empty;
   end
 
   // rate and sum
@@ -651,14 +762,14 @@ module gre_rate
       negative_seen <= 1'b0;
       overflow_seen <= z_overflow;
     end else begin
-      if (stage_valid[15]) begin
-        rates[stage_layer[15]] <= rate;
+      if (stage_valid[16]) begin
+        rates[stage_layer[16]] <= rate;
         rate_sum <= rate_sum + {3'b0, rate};
       end
-      if (stage_valid[15] && rate_saturated) begin
+      if (stage_valid[16] && rate_saturated) begin
         saturated_seen <= 1'b1;
       end
-      if (stage_valid[5] && layer_negative) begin
+      if (stage_valid[4] && layer_negative) begin
         negative_seen <= 1'b1;
       end
       if (z_overflow && busy) begin
@@ -674,7 +785,7 @@ module gre_rate
       result_valid <= 1'b0;
       layers_done <= '0;
     end else begin
-      result_valid <= stage_valid[15] && layers_done == 4'd7;
+      result_valid <= stage_valid[16] && layers_done == 4'd7;
       if (group_start) begin
         busy <= 1'b1;
         layers_done <= '0;
@@ -682,7 +793,7 @@ module gre_rate
         if (result_valid) begin
           busy <= 1'b0;
         end
-        layers_done <= layers_done + {3'b0, stage_valid[15]};
+        layers_done <= layers_done + {3'b0, stage_valid[16]};
       end
     end
   end
