@@ -166,6 +166,71 @@ def case_order():
     return channel, (sigma2, sigma2, 0x0100), requests
 
 
+# lane l computes columns l and l + 4, in every step that rounds
+LANES = 4
+TIE_SEARCH_GROUPS = 2000
+
+
+def negative_tie(x, k):
+    return k > 0 and x < 0 and x % (1 << k) == 1 << (k - 1)
+
+
+def rotate(users, rotation):
+    return users[rotation:] + users[:rotation]
+
+
+def outcome_with_ties_toward_zero(pool, users, params, lane, part):
+    lambda_raw, sigma2_raw, power = params
+    g = gre.evaluate_group(pool, users, 0, lambda_raw, sigma2_raw, power)
+    n = range(gre.GROUP_USERS)
+
+    def round_entry(value, k, column):
+        entry = []
+        for index, x in enumerate(value):
+            rounded = gre.R(x, k)
+            if column % LANES == lane and index == part and negative_tie(x, k):
+                rounded += 1
+            entry.append(gre.saturate(rounded)[0])
+        return tuple(entry)
+
+    X = [[(0, 0) if i == j else round_entry((-g.r_i[i] * g.A[i][j][0], -g.r_i[i] * g.A[i][j][1]), g.kX, j)
+          for j in n] for i in n]
+    kW = gre.w_shift(g.fX, gre.x_magnitude(X))
+    acc = gre.w_accumulators(X, g.fX)
+    W = [[round_entry(acc[i][k], kW, k) for k in n] for i in n]
+    Z = [[round_entry((W[i][k][0] * g.r_i[k], W[i][k][1] * g.r_i[k]), 14, k) for k in n] for i in n]
+
+    fZ = 2 * g.fX - kW + g.fD - 14
+    zr, C, Cx = gre.column_power(Z)
+    rates = [gre.layer_rate(g.lamA, g.sig2R, power, zr[k], C[k], Cx[k], fZ).r for k in n]
+    outcome = (rates, gre.weak_dominance(acc, g.fX))
+    return outcome, (g.rates, g.flags["DOM"])
+
+
+def tie_sensitive_group(pool, params, rng, part):
+    # first group whose result turns on the negative ties of one component in one lane
+    for _ in range(TIE_SEARCH_GROUPS):
+        users = rng.sample(range(gre.USERS), gre.GROUP_USERS)
+        for lane in range(LANES):
+            outcome, expected = outcome_with_ties_toward_zero(pool, users, params, lane, part)
+            if outcome != expected:
+                return users, lane
+    raise RuntimeError(f"no group in {TIE_SEARCH_GROUPS} depends on a negative tie of component {part}")
+
+
+def case_ties():
+    channel, params, _ = case_typical()
+    pool = gre.build_pool(channel)
+    rng = random.Random(909)
+    groups = []
+    for part in (0, 1):
+        users, lane = tie_sensitive_group(pool, params, rng, part)
+
+        # rotating the users moves those columns to each lane in turn
+        groups += [rotate(users, (lane - target) % LANES) for target in range(LANES)]
+    return channel, params, list(zip(range(0xC0, 0xC0 + len(groups)), groups))
+
+
 CASES = {
     "typical": case_typical,
     "workload": case_workload,
@@ -176,6 +241,7 @@ CASES = {
     "lambda_zero": case_lambda_zero,
     "noise_zero": case_noise_zero,
     "order": case_order,
+    "ties": case_ties,
 }
 
 
@@ -190,6 +256,7 @@ SUMMARIES = {
     "lambda_zero": "lambda 0, all-zero user 9 in some groups",
     "noise_zero": "sigma2 0, lambda large enough to saturate the strongest diagonal",
     "order": "six user sets, each ascending, descending and in two mixed orders",
+    "ties": "the typical pool and set, groups whose rates turn on a negative tie, rotated through the lanes",
 }
 
 README_TOP = """\

@@ -1002,6 +1002,7 @@ module kellswater_gre_tb;
     bit error;
 
     read_case(0, "typical");
+    read_case(1, "ties");
     start_run();
     commit_case(0);
     load_pool(0, 0);
@@ -1085,6 +1086,7 @@ module kellswater_gre_tb;
 
     commit_case(0);
     send(0, 32, 16, 0, 7);
+    send(1, 0, case_requests[1]);
     drain();
     expect_groups(taken_since_reset);
   endtask
@@ -1398,10 +1400,20 @@ module kellswater_gre_tb;
     if (status !== {16'h0, 8'(LANES), 8'h13}) fail($sformatf("STATUS reads %08h with pool 1, expected %08h", status, {16'h0, 8'(LANES), 8'h13}));
     expect_groups(18);
 
-    // test_mode takes both reset pins straight to the logic, so each domain leaves reset at once
+    // STATUS and GROUPS keep their reset values while rst_n holds the clk side
     @(posedge clk);
     #(0.37);
     rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #(2.9);
+    presetn = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      apb_expect(REG_STATUS, {16'h0, 8'(LANES), 8'h00}, "STATUS after presetn with rst_n held");
+      apb_expect(REG_GROUPS, 32'h0, "GROUPS after presetn with rst_n held");
+    end
+
+    // test_mode takes both reset pins straight to the logic, so each domain leaves reset at once
     presetn = 1'b0;
     repeat (4) @(posedge pclk);
     test_mode = 1'b1;
