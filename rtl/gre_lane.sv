@@ -45,9 +45,12 @@ module gre_lane
   );
 
   // operand registers
-  // every lane keeps its own copy of the row operand, so that no register drives sixteen multipliers
+  // every lane keeps its own copy of the row operand, so that no register drives sixteen multipliers.
+  // both operands have a second register for the cross products, which halves the load on each bit.
   (* keep *) logic [31:0] row_operand;
-  logic [31:0] col_operand;
+  (* keep *) logic [31:0] row_operand_cross;
+  (* keep *) logic [31:0] col_operand;
+  (* keep *) logic [31:0] col_operand_cross;
   logic operand_conj;
   logic operand_keep;
   logic operand_preload;
@@ -59,7 +62,9 @@ module gre_lane
 
   always_ff @(posedge lane_clk) begin
     row_operand <= in_row;
+    row_operand_cross <= in_row;
     col_operand <= in_col;
+    col_operand_cross <= in_col;
     operand_conj <= in_conj;
     operand_keep <= in_op == LANE_ACC;
     operand_preload <= in_op == LANE_PRELOAD;
@@ -82,7 +87,9 @@ module gre_lane
   logic [15:0] factor_col [4];
   logic signed [23:0] partial_low [4];
   logic signed [23:0] partial_high [4];
-  logic partial_conj;
+  // the flags that fan out across a whole 33- or 40-bit sum are registered once for I and once for Q
+  (* keep *) logic partial_conj_i;
+  (* keep *) logic partial_conj_q;
   logic partial_keep;
   logic partial_preload;
   logic partial_last;
@@ -93,10 +100,10 @@ module gre_lane
   assign factor_col[0] = col_operand[15:0];
   assign factor_row[1] = row_operand[31:16];
   assign factor_col[1] = col_operand[31:16];
-  assign factor_row[2] = row_operand[15:0];
-  assign factor_col[2] = col_operand[31:16];
-  assign factor_row[3] = row_operand[31:16];
-  assign factor_col[3] = col_operand[15:0];
+  assign factor_row[2] = row_operand_cross[15:0];
+  assign factor_col[2] = col_operand_cross[31:16];
+  assign factor_row[3] = row_operand_cross[31:16];
+  assign factor_col[3] = col_operand_cross[15:0];
 
   for (genvar k = 0; k < 4; k++) begin : g_partial
     logic signed [8:0] byte_low;
@@ -116,7 +123,8 @@ module gre_lane
   end
 
   always_ff @(posedge lane_clk) begin
-    partial_conj <= operand_conj;
+    partial_conj_i <= operand_conj;
+    partial_conj_q <= operand_conj;
     partial_keep <= operand_keep;
     partial_preload <= operand_preload;
     partial_last <= operand_last;
@@ -135,8 +143,10 @@ module gre_lane
   logic [32:0] correction_q;
   logic [32:0] combined_i;
   logic [32:0] combined_q;
-  logic combine_keep;
-  logic combine_preload;
+  (* keep *) logic combine_keep_i;
+  (* keep *) logic combine_keep_q;
+  (* keep *) logic combine_preload_i;
+  (* keep *) logic combine_preload_q;
   logic combine_last;
   logic [6:0] combine_shift;
   logic [LANE_TAG_WIDTH-1:0] combine_tag;
@@ -146,16 +156,18 @@ module gre_lane
     assign term_high[k] = {partial_high[k][23], partial_high[k], 8'd0};
   end
 
-  assign flip_real = {33{~partial_conj}};
-  assign flip_imag = {33{partial_conj}};
-  assign correction_i = {31'd0, ~partial_conj, 1'b0};
-  assign correction_q = {31'd0, partial_conj, 1'b0};
+  assign flip_real = {33{~partial_conj_i}};
+  assign flip_imag = {33{partial_conj_q}};
+  assign correction_i = {31'd0, ~partial_conj_i, 1'b0};
+  assign correction_q = {31'd0, partial_conj_q, 1'b0};
 
   always_ff @(posedge lane_clk) begin
     combined_i <= term_low[0] + term_high[0] + (term_low[1] ^ flip_real) + (term_high[1] ^ flip_real) + correction_i;
     combined_q <= term_low[2] + term_high[2] + (term_low[3] ^ flip_imag) + (term_high[3] ^ flip_imag) + correction_q;
-    combine_keep <= partial_keep;
-    combine_preload <= partial_preload;
+    combine_keep_i <= partial_keep;
+    combine_keep_q <= partial_keep;
+    combine_preload_i <= partial_preload;
+    combine_preload_q <= partial_preload;
     combine_last <= partial_last;
     combine_shift <= partial_shift;
     combine_tag <= partial_tag;
@@ -168,8 +180,8 @@ module gre_lane
   logic [39:0] base_q;
   logic [LANE_TAG_WIDTH-1:0] sum_tag;
 
-  assign base_i = ({40{combine_keep}} & acc_i) | ({40{combine_preload}} & preload_i);
-  assign base_q = ({40{combine_keep}} & acc_q) | ({40{combine_preload}} & preload_q);
+  assign base_i = ({40{combine_keep_i}} & acc_i) | ({40{combine_preload_i}} & preload_i);
+  assign base_q = ({40{combine_keep_q}} & acc_q) | ({40{combine_preload_q}} & preload_q);
 
   always_ff @(posedge lane_clk) begin
     if (combine_valid) begin

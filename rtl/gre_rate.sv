@@ -125,10 +125,11 @@ module gre_rate
   endfunction
 
   // carry-save reduction
-  // The first count rows of 64 bits are reduced by 3:2 compressors until two
-  // remain, the sum in bits 63:0 and the carry in bits 127:64. The result is
-  // exact modulo 2^64.
-  function automatic logic [127:0] compress(input logic [1535:0] rows, input int count);
+  // The first count rows of 64 bits are reduced by 3:2 compressors until no
+  // more than target remain, packed from bit 0. With a target of two the sum
+  // is in bits 63:0 and the carry in bits 127:64. The result is exact modulo
+  // 2^64.
+  function automatic logic [1535:0] reduce(input logic [1535:0] rows, input int count, input int target);
     logic [1535:0] level;
     logic [1535:0] next;
     logic [63:0] first;
@@ -139,7 +140,7 @@ module gre_rate
     level = rows;
     remaining = count;
     for (int step = 0; step < 8; step++) begin
-      if (remaining > 2) begin
+      if (remaining > target) begin
         groups = remaining / 3;
         next = '0;
         for (int group = 0; group < 8; group++) begin
@@ -160,7 +161,11 @@ module gre_rate
         level = next;
       end
     end
-    return level[127:0];
+    return level;
+  endfunction
+
+  function automatic logic [127:0] compress(input logic [1535:0] rows, input int count);
+    return 128'(reduce(rows, count, 2));
   endfunction
 
   function automatic logic [127:0] multiply_rows(input logic [15:0] left, input logic [39:0] right, input logic [63:0] constant);
@@ -210,11 +215,12 @@ module gre_rate
   // clock gate
   logic gated_clk;
   logic busy;
+  logic start;
   logic clock_enable;
 
   // Entries are taken only between group_start and the result. Nothing is in
   // flight while busy is low, and the gate may close.
-  assign clock_enable = ~rst_n | busy | group_start;
+  assign clock_enable = ~rst_n | busy | group_start | start;
 
   gre_clock_gate gate (
     .clk(clk),
@@ -223,7 +229,29 @@ module gre_rate
     .gated_clk(gated_clk)
   );
 
+  // boundary registers
+  logic [LANES-1:0] entry_valid;
+  logic [LANES-1:0][31:0] entry_value;
+  logic [LANES-1:0][2:0] entry_row;
+  logic [LANES-1:0][2:0] entry_column;
+  logic entry_overflow;
+
+  always_ff @(posedge gated_clk) begin
+    entry_value <= z_entry;
+    entry_row <= z_row;
+    entry_column <= z_col;
+    entry_overflow <= z_overflow;
+    if (!rst_n) begin
+      start <= 1'b0;
+      entry_valid <= '0;
+    end else begin
+      start <= group_start;
+      entry_valid <= z_valid;
+    end
+  end
+
   // group parameters
+  logic signed [7:0] fz;
   logic [14:0] lambda;
   logic [23:0] sigma2;
   logic [15:0] power;
@@ -241,14 +269,26 @@ module gre_rate
   logic [5:0] edge_alpha;
   logic [3:0] round_lambda;
 
+  always_ff @(posedge gated_clk) begin
+    if (group_start) begin
+      lambda <= group_lambda;
+      sigma2 <= group_sigma2;
+      power <= group_power;
+      fz <= group_fz;
+      tag <= group_tag;
+      pool <= group_pool;
+      flags_in <= group_flags;
+    end
+  end
+
   // Clamp fz to -19..28, the range the series produces, because the
   // shifters cover no more.
   always_comb begin
-    fz_limited = group_fz;
-    if (group_fz < -8'sd19) begin
+    fz_limited = fz;
+    if (fz < -8'sd19) begin
       fz_limited = -8'sd19;
     end
-    if (group_fz > 8'sd28) begin
+    if (fz > 8'sd28) begin
       fz_limited = 8'sd28;
     end
   end
@@ -258,13 +298,7 @@ module gre_rate
   // by k + 35 for q, v and n, and by k + 43 for alpha and l, where k = fz,
   // fz - 16 or fz - 24.
   always_ff @(posedge gated_clk) begin
-    if (group_start) begin
-      lambda <= group_lambda;
-      sigma2 <= group_sigma2;
-      power <= group_power;
-      tag <= group_tag;
-      pool <= group_pool;
-      flags_in <= group_flags;
+    if (start) begin
       shift_column <= 6'(fz_limited + 8'sd35);
       edge_column <= 7'(fz_limited + 8'sd40);
       round_column <= (fz_limited > 8'sd0) ? 28'(28'd1 << (fz_limited - 8'sd1)) : '0;
@@ -278,6 +312,12 @@ module gre_rate
   end
 
   // entry squares
+  // The eighteen rows of I^2 + Q^2 are reduced to four in the first stage and
+  // to two in the second. Only the low 32 bits are kept, because the sum is
+  // below 2^32 and carry-save addition is exact modulo 2^32.
+  logic [LANES-1:0] partial_valid;
+  logic [LANES-1:0][2:0] partial_column;
+  logic [LANES-1:0][3:0][31:0] partial_rows;
   logic [LANES-1:0] square_valid;
   logic [LANES-1:0][2:0] square_column;
   logic [LANES-1:0][31:0] square_sum;
@@ -287,20 +327,34 @@ module gre_rate
 
   for (genvar lane = 0; lane < LANES; lane++) begin : squares
     logic [1535:0] rows;
+    logic [1535:0] partial;
+    logic [1535:0] remaining;
     logic [127:0] reduced;
 
-    assign entry_real[lane] = z_entry[lane][15:0];
-    assign entry_diagonal[lane] = z_valid[lane] && z_row[lane] == z_col[lane];
+    assign entry_real[lane] = entry_value[lane][15:0];
+    assign entry_diagonal[lane] = entry_valid[lane] && entry_row[lane] == entry_column[lane];
 
     always_comb begin
       rows = '0;
-      rows[575:0] = square_rows(z_entry[lane][15:0]);
-      rows[1151:576] = square_rows(z_entry[lane][31:16]);
-      reduced = compress(rows, 18);
+      rows[575:0] = square_rows(entry_value[lane][15:0]);
+      rows[1151:576] = square_rows(entry_value[lane][31:16]);
+      partial = reduce(rows, 18, 4);
+    end
+
+    always_comb begin
+      remaining = '0;
+      for (int row = 0; row < 4; row++) begin
+        remaining[64 * row +: 32] = partial_rows[lane][row];
+      end
+      reduced = compress(remaining, 4);
     end
 
     always_ff @(posedge gated_clk) begin
-      square_column[lane] <= z_col[lane];
+      partial_column[lane] <= entry_column[lane];
+      for (int row = 0; row < 4; row++) begin
+        partial_rows[lane][row] <= partial[64 * row +: 32];
+      end
+      square_column[lane] <= partial_column[lane];
       square_sum[lane] <= reduced[31:0];
       square_carry[lane] <= reduced[95:64];
     end
@@ -308,26 +362,42 @@ module gre_rate
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
+      partial_valid <= '0;
       square_valid <= '0;
     end else begin
-      square_valid <= z_valid & {LANES{busy | group_start}};
+      partial_valid <= entry_valid & {LANES{busy | start}};
+      square_valid <= partial_valid;
     end
   end
 
   // lane sums
-  logic [LANES-1:0] lane_valid;
-  logic [LANES-1:0][2:0] lane_column;
+  logic [8 * LANES - 1:0] column_select;
   logic [LANES-1:0][31:0] lane_power;
 
   always_ff @(posedge gated_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_column[lane] <= square_column[lane];
       lane_power[lane] <= square_sum[lane] + square_carry[lane];
     end
-    if (!rst_n) begin
-      lane_valid <= '0;
-    end else begin
-      lane_valid <= square_valid;
+    for (int column = 0; column < 8; column++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        column_select[LANES * column + lane] <= rst_n && square_valid[lane] && square_column[lane] == 3'(column);
+      end
+    end
+  end
+
+  // column addends
+  // Each lane sum is steered to its column a stage ahead of the accumulate,
+  // so the accumulate stage holds the 35-bit add alone.
+  logic [7:0][31:0] column_addend;
+
+  always_ff @(posedge gated_clk) begin
+    for (int column = 0; column < 8; column++) begin
+      logic [31:0] addend;
+      addend = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        addend = addend | (lane_power[lane] & {32{column_select[LANES * column + lane]}});
+      end
+      column_addend[column] <= addend;
     end
   end
 
@@ -341,42 +411,34 @@ module gre_rate
     logic real_hit;
     logic [15:0] real_value;
     logic count_hit;
-    logic [31:0] addend;
 
     always_comb begin
       real_hit = 1'b0;
       real_value = '0;
-      count_hit = 1'b0;
-      addend = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (entry_diagonal[lane] && z_col[lane] == 3'(column)) begin
+        if (entry_diagonal[lane] && entry_column[lane] == 3'(column)) begin
           real_hit = 1'b1;
           real_value = entry_real[lane];
-        end
-        if (square_valid[lane] && square_column[lane] == 3'(column)) begin
-          count_hit = 1'b1;
-        end
-        if (lane_valid[lane] && lane_column[lane] == 3'(column)) begin
-          addend = addend | lane_power[lane];
         end
       end
     end
 
+    assign count_hit = |column_select[LANES * column +: LANES];
     assign column_done[column] = column_count[column][3];
 
     always_ff @(posedge gated_clk) begin
       if (real_hit) begin
         diagonal_real[column] <= real_value;
       end
-      if (!rst_n || group_start) begin
+      if (!rst_n || start) begin
         column_count[column] <= '0;
       end else begin
         column_count[column] <= column_count[column] + {3'b0, count_hit};
       end
-      if (group_start) begin
+      if (start) begin
         column_power[column] <= '0;
       end else begin
-        column_power[column] <= column_power[column] + {3'b0, addend};
+        column_power[column] <= column_power[column] + {3'b0, column_addend[column]};
       end
     end
   end
@@ -407,7 +469,7 @@ module gre_rate
   assign issue = (|column_ready) && issue_phase == 2'd0;
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n || group_start) begin
+    if (!rst_n || start) begin
       column_issued <= '0;
       issue_started <= 1'b0;
       issue_phase <= 2'd0;
@@ -755,12 +817,12 @@ module gre_rate
   end
 
   always_ff @(posedge gated_clk) begin
-    if (group_start) begin
+    if (start) begin
       rates <= '0;
       rate_sum <= '0;
       saturated_seen <= 1'b0;
       negative_seen <= 1'b0;
-      overflow_seen <= z_overflow;
+      overflow_seen <= entry_overflow;
     end else begin
       if (stage_valid[16]) begin
         rates[stage_layer[16]] <= rate;
@@ -772,7 +834,7 @@ module gre_rate
       if (stage_valid[4] && layer_negative) begin
         negative_seen <= 1'b1;
       end
-      if (z_overflow && busy) begin
+      if (entry_overflow && busy) begin
         overflow_seen <= 1'b1;
       end
     end
@@ -786,7 +848,7 @@ module gre_rate
       layers_done <= '0;
     end else begin
       result_valid <= stage_valid[16] && layers_done == 4'd7;
-      if (group_start) begin
+      if (start) begin
         busy <= 1'b1;
         layers_done <= '0;
       end else begin

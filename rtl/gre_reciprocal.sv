@@ -109,33 +109,65 @@ module gre_reciprocal (
   logic [STAGES-1:0] stage_valid;
   logic [14:0] stage_remainder [STAGES];
   logic [14:0] stage_divisor [STAGES];
+  logic [15:0] stage_divisor_triple [STAGES];
   logic [15:0] stage_quotient [STAGES];
   logic [2:0] stage_index [STAGES];
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    logic [15:0] first_step;
-    logic [15:0] second_step;
+    logic [1:0] quotient_bits;
+    logic [14:0] remainder_out;
     logic [14:0] divisor_in;
+    logic [15:0] divisor_triple_in;
     logic [15:0] quotient_in;
     logic [2:0] index_in;
 
     if (s == 0) begin : g_first
+      logic [15:0] first_step;
+      logic [15:0] second_step;
+
       assign divisor_in = diagonal[feed_index];
+      assign divisor_triple_in = {1'b0, divisor_in} + {divisor_in, 1'b0};
       assign quotient_in = '0;
       assign index_in = feed_index;
       assign first_step = divide_step({1'b0, first_remainder}, divisor_in);
+      assign second_step = divide_step({first_step[14:0], 1'b0}, divisor_in);
+      assign quotient_bits = {first_step[15], second_step[15]};
+      assign remainder_out = second_step[14:0];
     end else begin : g_next
+      // both outcomes of the first step are tried at once, with 2r - d, 4r - d and 4r - 3d side by side.
+      // each difference is used only when it lies within +-d, so 16 bits hold it with its sign.
+      // this differs from two chained steps only for a zero divisor, whose result is replaced anyway.
+      logic [15:0] doubled;
+      logic [15:0] once;
+      logic [15:0] twice;
+      logic [15:0] twice_after;
+
       assign divisor_in = stage_divisor[s-1];
+      assign divisor_triple_in = stage_divisor_triple[s-1];
       assign quotient_in = stage_quotient[s-1];
       assign index_in = stage_index[s-1];
-      assign first_step = divide_step({stage_remainder[s-1], 1'b0}, divisor_in);
+      assign doubled = {stage_remainder[s-1], 1'b0};
+      assign once = doubled - {1'b0, divisor_in};
+      assign twice = {doubled[14:0], 1'b0} - {1'b0, divisor_in};
+      assign twice_after = {doubled[14:0], 1'b0} - divisor_triple_in;
+
+      always_comb begin
+        quotient_bits[1] = !once[15];
+        if (!once[15]) begin
+          quotient_bits[0] = !twice_after[15];
+          remainder_out = !twice_after[15] ? twice_after[14:0] : 15'({once, 1'b0});
+        end else begin
+          quotient_bits[0] = !twice[15];
+          remainder_out = !twice[15] ? twice[14:0] : 15'({doubled, 1'b0});
+        end
+      end
     end
-    assign second_step = divide_step({first_step[14:0], 1'b0}, divisor_in);
 
     always_ff @(posedge clk) begin
-      stage_remainder[s] <= second_step[14:0];
+      stage_remainder[s] <= remainder_out;
       stage_divisor[s] <= divisor_in;
-      stage_quotient[s] <= quotient_in | (16'({first_step[15], second_step[15]}) << (14 - 2 * s));
+      stage_divisor_triple[s] <= divisor_triple_in;
+      stage_quotient[s] <= quotient_in | (16'(quotient_bits) << (14 - 2 * s));
       stage_index[s] <= index_in;
     end
   end

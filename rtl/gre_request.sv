@@ -79,7 +79,21 @@ module gre_request (
   // credits
   // a slot is held from acceptance until the result leaves at the port, so the
   // response queue can always take the result
-  assign slots_used_next = slots_used + SLOT_WIDTH'(accept) - SLOT_WIDTH'(response_taken);
+  // both outcomes are computed ahead and req_valid only selects between them, because it arrives late.
+  // the selects are written as and-or terms so that synthesis does not fold req_valid into the adders.
+  // an accept always fills the input register, which keeps ready low for the next cycle.
+  logic [SLOT_WIDTH-1:0] slots_kept;
+  logic [SLOT_WIDTH-1:0] slots_added;
+  logic [SLOT_WIDTH-1:0] flight_kept;
+  logic [SLOT_WIDTH-1:0] flight_added;
+  logic ready_kept;
+
+  assign slots_kept = slots_used - SLOT_WIDTH'(response_taken);
+  assign slots_added = ready ? slots_kept + SLOT_WIDTH'(1) : slots_kept;
+  assign flight_kept = in_flight - SLOT_WIDTH'(result_valid);
+  assign flight_added = ready ? flight_kept + SLOT_WIDTH'(1) : flight_kept;
+  assign ready_kept = set_valid && pool_valid_next && !waiting_next && slots_kept < SLOTS && !(held_valid && !move);
+  assign slots_used_next = ({SLOT_WIDTH{req_valid}} & slots_added) | ({SLOT_WIDTH{!req_valid}} & slots_kept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,8 +102,8 @@ module gre_request (
       ready <= 1'b0;
     end else begin
       slots_used <= slots_used_next;
-      in_flight <= in_flight + SLOT_WIDTH'(accept) - SLOT_WIDTH'(result_valid);
-      ready <= set_valid && pool_valid_next && !waiting_next && slots_used_next < SLOTS && !held_valid_next;
+      in_flight <= ({SLOT_WIDTH{req_valid}} & flight_added) | ({SLOT_WIDTH{!req_valid}} & flight_kept);
+      ready <= ready_kept && !(req_valid && ready);
     end
   end
 
@@ -126,8 +140,10 @@ module gre_request (
     end
   end
 
+  // the input register loads whenever ready is high, because the held entry is empty then.
+  // this keeps req_valid off the enables of the whole register.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (ready) begin
       held_users <= req_users;
       held_tag <= req_tag;
       held_lambda <= {1'b0, set_lambda} + {1'b0, lambda_half};

@@ -61,11 +61,12 @@ module gre_series
   localparam logic [PASS_WIDTH-1:0] LAST_PASS = PASS_WIDTH'(PASSES - 1);
 
   // every result is in its bank before the next step reads it, so the gaps serve only the group constants.
-  // lane 0 squares xm in the slot of the first W fetch, and kW is then ready when the first W product with last issues.
-  localparam logic [2:0] GAP_X_TO_W = 3'd7;
+  // lane 0 squares xm in the last gap slot before the first W fetch, and kW is then ready when the first
+  // W product with last issues. xm is final three cycles after the last X result.
+  localparam logic [3:0] GAP_X_TO_W = 4'd9;
 
   // the group start carries DOM and must come before the first Z entry
-  localparam logic [2:0] GAP_W_TO_Z = 3'd1;
+  localparam logic [3:0] GAP_W_TO_Z = 4'd2;
 
   // step codes, also carried in the lane tag
   localparam logic [1:0] STEP_IDLE = 2'd0;
@@ -135,7 +136,7 @@ module gre_series
   logic [PASS_WIDTH-1:0] pass;
   logic [2:0] product;
   logic fetch;
-  logic [2:0] gap;
+  logic [3:0] gap;
   logic [2:0] slot_base;
   logic reading;
 
@@ -151,7 +152,7 @@ module gre_series
       fetch <= 1'b0;
       gap <= '0;
     end else if (gap != '0) begin
-      gap <= gap - 3'd1;
+      gap <= gap - 4'd1;
     end else begin
       case (step)
         STEP_X, STEP_Z: begin
@@ -161,7 +162,7 @@ module gre_series
             if (row == 3'd7) begin
               step <= step == STEP_X ? STEP_W : STEP_IDLE;
               fetch <= 1'b1;
-              gap <= step == STEP_X ? GAP_X_TO_W : 3'd0;
+              gap <= step == STEP_X ? GAP_X_TO_W : 4'd0;
             end
           end else begin
             pass <= pass + 1'b1;
@@ -219,12 +220,16 @@ module gre_series
   logic [PASS_WIDTH-1:0] issue_pass;
   logic [2:0] issue_product;
   logic issue_slot;
+  logic issue_square;
+  logic [15:0] issue_inverse_negated;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
+      issue_square <= 1'b0;
     end else begin
       issue_valid <= reading;
+      issue_square <= step == STEP_W && gap == 4'd1;
     end
     issue_step <= step;
     issue_fetch <= step == STEP_W && fetch;
@@ -232,6 +237,7 @@ module gre_series
     issue_pass <= pass;
     issue_product <= product;
     issue_slot <= slot;
+    issue_inverse_negated <= -{1'b0, inverse[row]};
   end
 
   // row register
@@ -246,10 +252,6 @@ module gre_series
   end
 
   // lane commands
-  logic [15:0] inverse_negated;
-
-  assign inverse_negated = -{1'b0, inverse[issue_row]};
-
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [3:0] column;
     logic [31:0] column_entry;
@@ -257,6 +259,13 @@ module gre_series
     logic [39:0] shifted_i;
     logic [39:0] shifted_q;
     logic diagonal;
+
+    // every lane shifts its preload by its own copy of fX, to keep the shifters off one heavily loaded register
+    (* keep *) logic [4:0] lane_exponent;
+
+    always_ff @(posedge clk) begin
+      lane_exponent <= exponent_x;
+    end
 
     if (LANES == 4) begin : g_fixed
       assign column = {1'b0, issue_pass[0], 2'(l)};
@@ -270,8 +279,8 @@ module gre_series
 
     assign diagonal = issue_row == column[2:0];
     assign row_own = row_entry[column[2:0]];
-    assign shifted_i = 40'($signed(row_own[15:0])) << exponent_x;
-    assign shifted_q = 40'($signed(row_own[31:16])) << exponent_x;
+    assign shifted_i = 40'($signed(row_own[15:0])) << lane_exponent;
+    assign shifted_q = 40'($signed(row_own[31:16])) << lane_exponent;
 
     always_comb begin
       lane_valid[l] = issue_valid && !issue_fetch && !column[3];
@@ -285,7 +294,7 @@ module gre_series
       lane_preload_q[l] = diagonal ? '0 : shifted_q;
       case (issue_step)
         STEP_X: begin
-          lane_row[l] = diagonal ? '0 : {16'd0, inverse_negated};
+          lane_row[l] = diagonal ? '0 : {16'd0, issue_inverse_negated};
           lane_shift[l] = shift_x;
         end
         STEP_W: begin
@@ -298,8 +307,8 @@ module gre_series
         end
       endcase
 
-      // xm squared on lane 0 in the issue slot of the first W fetch, tagged with the idle step
-      if (l == 0 && issue_valid && issue_fetch && issue_row == 3'd0) begin
+      // xm squared on lane 0, tagged with the idle step
+      if (l == 0 && issue_square) begin
         lane_valid[l] = 1'b1;
         lane_row[l] = {17'd0, largest};
         lane_col[l] = {17'd0, largest};
@@ -371,39 +380,60 @@ module gre_series
   assign z_col = result_col;
 
   // xm and kW
-  logic [LANES-1:0][14:0] result_magnitude;
+  logic [LANES-1:0][1:0][14:0] result_magnitude;
+  logic [1:0][14:0] pair_largest;
+  logic [1:0][14:0] pair_largest_next;
   logic [14:0] largest_next;
   logic [29:0] largest_square;
+  logic [37:0] bound_base;
   logic [37:0] w_bound;
   logic [5:0] w_bound_bits;
 
+  // component magnitudes, registered before any comparison
   for (genvar l = 0; l < LANES; l++) begin : g_magnitude
-    logic [15:0] real_magnitude;
-    logic [15:0] imag_magnitude;
+    logic [14:0] real_magnitude;
+    logic [14:0] imag_magnitude;
 
-    assign real_magnitude = lane_out_round[l][15] ? -lane_out_round[l][15:0] : lane_out_round[l][15:0];
-    assign imag_magnitude = lane_out_round[l][31] ? -lane_out_round[l][31:16] : lane_out_round[l][31:16];
+    // a stored component is never -32768, so its magnitude fits in 15 bits
+    assign real_magnitude = lane_out_round[l][15] ? -lane_out_round[l][14:0] : lane_out_round[l][14:0];
+    assign imag_magnitude = lane_out_round[l][31] ? -lane_out_round[l][30:16] : lane_out_round[l][30:16];
 
     always_ff @(posedge clk) begin
       if (context_take) begin
         result_magnitude[l] <= '0;
       end else if (result_x[l]) begin
-        result_magnitude[l] <= real_magnitude > imag_magnitude ? real_magnitude[14:0] : imag_magnitude[14:0];
+        result_magnitude[l] <= {imag_magnitude, real_magnitude};
       end
     end
   end
 
-  // running maximum over the lanes
+  // maximum over each pair of lanes
   always_comb begin
+    logic [3:0][1:0][14:0] candidates;
     logic [3:0][14:0] level_one;
-    logic [1:0][14:0] level_two;
-    level_one = '0;
+    candidates = '0;
     for (int l = 0; l < LANES; l++) begin
-      level_one[l] = result_magnitude[l];
+      candidates[l] = result_magnitude[l];
     end
-    level_two[0] = level_one[0] > level_one[1] ? level_one[0] : level_one[1];
-    level_two[1] = level_one[2] > level_one[3] ? level_one[2] : level_one[3];
-    largest_next = level_two[0] > level_two[1] ? level_two[0] : level_two[1];
+    for (int k = 0; k < 4; k++) begin
+      level_one[k] = candidates[k][0] > candidates[k][1] ? candidates[k][0] : candidates[k][1];
+    end
+    for (int p = 0; p < 2; p++) begin
+      pair_largest_next[p] = level_one[2*p] > level_one[2*p+1] ? level_one[2*p] : level_one[2*p+1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (context_take) begin
+      pair_largest <= '0;
+    end else begin
+      pair_largest <= pair_largest_next;
+    end
+  end
+
+  // running maximum
+  always_comb begin
+    largest_next = pair_largest[0] > pair_largest[1] ? pair_largest[0] : pair_largest[1];
     if (largest > largest_next) begin
       largest_next = largest;
     end
@@ -418,10 +448,11 @@ module gre_series
     end
   end
 
+  // the square is registered at the lane output, and the terms without it are summed while it is on its way
   logic square_result;
+  logic square_taken;
 
   assign square_result = lane_out_valid[0] && lanes_owned && lane_out_tag[0][8:7] == STEP_IDLE;
-  assign largest_square = lane_out_acc_i[0][29:0];
 
   always_ff @(posedge clk) begin
     if (context_take) begin
@@ -429,9 +460,13 @@ module gre_series
     end else begin
       largest <= largest_next;
     end
+    bound_base <= identity[37:0] + (38'(largest) << exponent_x);
+    square_taken <= square_result;
     if (square_result) begin
-      w_bound <= (38'd1 << {exponent_x, 1'b0}) + (38'(largest) << exponent_x) + (38'(largest_square) << 4)
-               - (38'(largest_square) << 1);
+      largest_square <= lane_out_acc_i[0][29:0];
+    end
+    if (square_taken) begin
+      w_bound <= bound_base + (38'(largest_square) << 4) - (38'(largest_square) << 1);
     end
     shift_w <= w_bound_bits > 6'd15 ? 7'(w_bound_bits - 6'd15) : 7'd0;
   end
@@ -439,24 +474,28 @@ module gre_series
   // DOM from the diagonal W accumulators
   logic dominance_seen;
   logic [LANES-1:0] dominance_now;
+  logic [LANES-1:0] dominance_hit;
 
   for (genvar l = 0; l < LANES; l++) begin : g_dominance
     assign dominance_now[l] = result_w[l] && result_row[l] == result_col[l] && !lane_out_acc_i[l][39]
                             && {lane_out_acc_i[l], 1'b0} >= {1'b0, dominance_threshold};
   end
 
-  // group flags, complete after the last W result (row 7, column 7)
+  // group flags, complete two cycles after the last W result (row 7, column 7)
+  // the threshold compare has a cycle of its own, because the accumulators come from the far lanes
   logic last_w_result;
+  logic last_w_seen;
 
   assign last_w_result = |(result_w & result_last_w);
 
   always_ff @(posedge clk) begin
+    dominance_hit <= dominance_now;
     if (context_take) begin
       overflow <= context_overflow;
       dominance_seen <= 1'b0;
     end else begin
       overflow <= overflow || |((result_x | result_w) & lane_out_sat);
-      dominance_seen <= dominance_seen || |dominance_now;
+      dominance_seen <= dominance_seen || |dominance_hit;
     end
   end
 
@@ -465,9 +504,11 @@ module gre_series
   // the rate unit latches its context on the group start, which follows the last W result
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      last_w_seen <= 1'b0;
       group_start <= 1'b0;
     end else begin
-      group_start <= last_w_result;
+      last_w_seen <= last_w_result;
+      group_start <= last_w_seen;
     end
   end
 
