@@ -427,7 +427,7 @@ pin falls.
    * - end of ``presetn``
      - ``pready`` is high in the first cycle, and an access that starts then behaves normally. The defaults are sent
        as a commit, and COMMIT reads 1 until they have arrived. An access whose setup phase fell within the reset
-       completes when ``pready`` rises, with no effect, ``prdata`` = 0 and ``pslverr`` = 0.
+       waits with ``pready`` low and then completes normally when ``pready`` rises.
    * - ``presetn`` alone, then ``rst_n`` alone (review R6)
      - After ``presetn`` the defaults become the set in use once COMMIT reads 0. After ``rst_n`` the ``clk`` side
        asks again and receives the defaults, which are the committed set, before ``req_ready`` can rise. No set

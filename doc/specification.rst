@@ -128,8 +128,8 @@ The largest diagonal is below 2^(14 + e_pool), so a stored diagonal is at most 1
 leaves the top bit of the 16-bit format free for λ, which the gather adds to the diagonal. By Cauchy-Schwarz
 ``|G_uv| ≤ sqrt(d_u d_v) ≤ max d``, so no component of an off-diagonal entry is larger than the largest diagonal.
 The exponent is therefore fixed by the diagonal alone, and each entry is rounded once, without saturation (which is
-kept as a guard). The build computes the 32 diagonals before any other entry and holds them exact until
-``e_pool`` is known. Note that a user whose diagonal is 2^-j of the largest keeps about 14 - j significant bits.
+kept as a guard). The build computes the 32 diagonals before any other entry and keeps enough of each (its 15 leading bits
+and their position) to round it exactly once ``e_pool`` is known. Note that a user whose diagonal is 2^-j of the largest keeps about 14 - j significant bits.
 
 Parameters
 ~~~~~~~~~~

@@ -1,0 +1,71 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_WORK = $(CURDIR)/build/flow
+RESULTS = $(FLOW_WORK)/results/asap7/kellswater_gre/base
+REPORTS = $(FLOW_WORK)/reports/asap7/kellswater_gre/base
+LOGS = $(FLOW_WORK)/logs/asap7/kellswater_gre/base
+
+# The platform sets DONT_USE_CELLS with '=', so the list goes on the command line.
+# DFFHQx4 has no scan twin, and the scan flops stay free for sizing.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan place cts route finish flow-clean
+synth:
+	$(ORFS) synth
+floorplan: synth
+	$(ORFS) floorplan
+place: floorplan
+	$(ORFS) place
+cts: place
+	$(ORFS) cts
+route: cts
+	$(ORFS) route
+finish: route
+	$(ORFS) finish
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# project checks on the placed database
+PLACED = $(RESULTS)/3_place.odb
+
+.PHONY: placed-report slvt-share accumulator-exceptions check-floorplan
+placed-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_placed_report
+slvt-share:
+	scripts/slvt_share $(PLACED)
+accumulator-exceptions:
+	scripts/accumulator_exceptions $(PLACED)
+check-floorplan:
+	scripts/check_floorplan $(PLACED)
+
+# sign-off
+.PHONY: signoff-lock signoff-early
+signoff-lock:
+	signoff validate signoff/kellswater_gre.toml
+	signoff run signoff/kellswater_gre.toml --only lock,design --out build/flow/signoff_lock
+signoff-early:
+	signoff run signoff/kellswater_gre.toml --early $(PLACED) --out build/flow/signoff_early
+
+# continuous integration: model tests, the four-state reset run, the bench with its mutants and coverage,
+# and the flow through global placement
+.PHONY: ci model-test xprop ci-signoff ci-flow
+ci: model-test xprop ci-signoff ci-flow
+
+model-test:
+	python3 -m pytest -q model
+
+xprop:
+	tests/xprop/run.sh
+
+ci-signoff:
+	signoff run signoff/kellswater_gre.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-flow:
+	$(ORFS) synth
+	$(ORFS) do-floorplan
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	scripts/flow_reports $(LOGS) $(REPORTS)
+	signoff run signoff/kellswater_gre.toml --early $(RESULTS)/3_3_place_gp.odb --out build/flow/signoff_early
+	scripts/check_floorplan $(RESULTS)/3_3_place_gp.odb

@@ -1,0 +1,74 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 1017 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+
+# scan shift and the reset bypass are off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+# test_mode selects the synchronized resets, so the reset pins reach only the synchronizers
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# channel stream, clk
+set clk_edge [at_mean_arrival clk]
+set stream_inputs [get_ports {ch_tvalid ch_tdata[*] ch_tlast}]
+set_input_delay {*}$clk_edge -max 360 $stream_inputs
+set_input_delay {*}$clk_edge -min 0 $stream_inputs
+set_output_delay {*}$clk_edge -max 360 [get_ports ch_tready]
+set_output_delay {*}$clk_edge -min 0 [get_ports ch_tready]
+
+# request and result, clk
+set request_inputs [get_ports {req_valid req_users[*] req_tag[*] rsp_ready}]
+set result_outputs [get_ports {req_ready rsp_valid rsp_data[*]}]
+set_input_delay {*}$clk_edge -max 550 $request_inputs
+set_input_delay {*}$clk_edge -min 0 $request_inputs
+set_output_delay {*}$clk_edge -max 550 $result_outputs
+set_output_delay {*}$clk_edge -min 0 $result_outputs
+
+# scan ports, clk
+set_input_delay {*}$clk_edge -max 300 [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$clk_edge -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[*]}]
+
+# apb, pclk
+set pclk_edge [at_mean_arrival pclk]
+set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr}]
+set_input_delay {*}$pclk_edge -max 5000 $apb_inputs
+set_input_delay {*}$pclk_edge -min 0 $apb_inputs
+set_output_delay {*}$pclk_edge -max 5000 $apb_outputs
+set_output_delay {*}$pclk_edge -min 0 $apb_outputs
+
+# resets
+# rst_n and presetn assert asynchronously and reach only the clear pins of the reset synchronizers.
+# They are bounded at half a clk period to keep each synchronizer near its pin, and have no hold check.
+set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# clk and pclk crossings
+# clk and pclk are asynchronous. Every path between them ends at a two-flop synchronizer or at a
+# parameter or status register that is loaded only after its synchronized request has risen, so
+# one clk period bounds the skew between the bits of a transfer. Hold is not checked across.
+set_max_delay 1017 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 1017 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

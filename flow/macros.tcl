@@ -1,0 +1,78 @@
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+# core outline and the inner corner of the notch
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set die [$block getDieArea]
+foreach {x y} $::env(DIE_AREA) {
+  if {$x > 0 && $x < [$die xMax] / double($dbu) && $y > 0 && $y < [$die yMax] / double($dbu)} {
+    set core_notch_x [expr {$x - $core_left}]
+  }
+}
+
+# macros by master, in the order of their instance names
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+# Origins go down onto the site and row grid from the core corner, so each
+# macro edge lies on the manufacturing grid and the rows beside it stay whole.
+proc put {inst x y orient} {
+  upvar core_left core_left core_bottom core_bottom site_width site_width row_height row_height dbu dbu
+  set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
+  set y [expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-6) * $row_height}]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus LOCKED
+  utl::info FLW 921 [format "%s %s at %.3f %.3f %s" [[$inst getMaster] getName] [$inst getName] $x $y $orient]
+  return [list $x $y]
+}
+
+proc size_of {inst} {
+  upvar dbu dbu
+  set master [$inst getMaster]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+set channel 12.0
+
+if {[llength [macros_of fakeram_256x128]] != 2 || [llength [macros_of fakeram_256x64]] != 2 || [llength [macros_of fakeregfile_64x64]] != 4} {
+  utl::error FLW 922 "expected two fakeram_256x128, two fakeram_256x64 and four fakeregfile_64x64"
+}
+
+# channel store: back to back from the north edge, CS1 facing east into the ingest channel
+lassign [macros_of fakeram_256x128] cs0 cs1
+lassign [size_of $cs1] cs_width cs_height
+set cs_y [expr {$core_top - $cs_height}]
+lassign [put $cs1 [expr {$core_notch_x - $channel - $cs_width}] $cs_y MY] cs1_x
+lassign [put $cs0 [expr {$cs1_x - $cs_width}] $cs_y R0] cs0_x
+
+# gram store: west end of the southeast arm, pins facing west
+lassign [macros_of fakeram_256x64] gs0 gs1
+lassign [size_of $gs0] gs_width gs_height
+lassign [put $gs0 [expr {$core_notch_x + $channel}] $core_bottom R0] gs0_x
+put $gs1 [expr {$gs0_x + $gs_width + $channel}] $core_bottom R0
+
+# working banks: a row along the south edge of the elbow, each facing its lane to the west
+set banks [macros_of fakeregfile_64x64]
+lassign [size_of [lindex $banks 0]] bank_width bank_height
+set bank_x [expr {$core_notch_x - $channel - $bank_width}]
+foreach bank [lreverse $banks] {
+  put $bank $bank_x $core_bottom R0
+  set bank_x [expr {$bank_x - $bank_width - $channel}]
+}

@@ -1,0 +1,82 @@
+Project checks on bad inputs
+============================
+
+Each of the project's own checks was run on the first synthesized and floorplanned database and
+on a damaged copy of its input, to show that it fails where it should. The copies were made in
+``build/flow/scratch`` and are not kept.
+
+=============================  ==========================================  =======  =======
+Check                          Bad input                                   Good     Bad
+=============================  ==========================================  =======  =======
+``scripts/slvt_share``         netlist with every RVT cell renamed SLVT    exit 0   exit 1
+``scripts/accumulator_...``    ``func.sdc`` plus a multicycle path to the  exit 0   exit 1
+                               Q accumulator of lane 2
+``scripts/check_floorplan``    floorplan with bank 1 turned to R180        exit 0   exit 1
+``scripts/flow_reports``       supply report saying VSS is open, and an    exit 0   exit 1
+                               illegal macro in the setup report
+=============================  ==========================================  =======  =======
+
+SLVT share
+----------
+
+::
+
+   1_2_yosys.v: 123831 standard cells, LVT 16694, RVT 80770, SLVT 26367
+   PASS: SLVT share 21.3% (limit 35%)
+
+   1_2_yosys_all_slvt.v: 123831 standard cells, LVT 16694, RVT 0, SLVT 107137
+   FAIL: SLVT share 86.5% (limit 35%)
+
+Exceptions at the lane accumulators
+-----------------------------------
+
+The check reads the database with the slow-corner Liberty, sources each mode's SDC with the
+exception commands wrapped, and finds the 320 accumulator registers (two 40-bit accumulators in
+each of the four lanes). A path exception reaches them when ``find_timing_paths`` finds one of
+its paths ending or starting there. A constant or a disabled arc reaches them when it removes a
+pin from the fan-in cone of an accumulator's D input. The good constraints give:
+
+::
+
+   func.sdc: 320 accumulator registers, 6 path exceptions and 2 constants or disabled arcs read
+   shift.sdc: 320 accumulator registers, 6 path exceptions and 2 constants or disabled arcs read
+   PASS: no exception reaches a lane accumulator
+
+A copy of ``func.sdc`` with a two-cycle setup and a one-cycle hold to
+``g_lane[2].lane/acc_q*`` gives:
+
+::
+
+   func_multicycle.sdc: 320 accumulator registers, 8 path exceptions and 2 constants or disabled arcs read
+     reaches the accumulators: set_multicycle_path 2 -setup -to g_lane[2].lane/acc_q[0]$_DFFE_PP_ ...(40 objects)
+     reaches the accumulators: set_multicycle_path 1 -hold -to g_lane[2].lane/acc_q[0]$_DFFE_PP_ ...(40 objects)
+   FAIL: the exception list is not empty or could not be made
+
+The case analysis on ``scan_en`` and ``test_mode`` does not reach the accumulators, because the
+accumulators have no reset and the scan enable acts inside the scan flop.
+
+Floorplan and scan targets
+--------------------------
+
+On the floorplan every item passed, with a starting utilization of 53.5% and 11,871 scan flops
+beside the four reset synchronizer stages. Bank 1 turned to R180 in a copy gives:
+
+::
+
+   FAIL macros: fakeregfile_64x64 work_banks.g_bank\[1\].bank/macro at 69.292 -25.840 R180
+     orientation R180, off the site and row grid, outside the core of the L, pin channel leaves the core
+   FAIL: 1 floorplan or scan targets missed
+
+Flow reports
+------------
+
+A missing report fails on its own (``FAIL report missing: .../3_setup_check.rpt``). With the
+report back and two items damaged:
+
+::
+
+   FAIL illegal macros:
+   macro gs1: illegal, orientation R180
+   FAIL supply VSS: unconnected (PSM-0069 Check connectivity failed on VSS)
+
+The scan chains are not stitched yet, so ``check_floorplan`` says so and judges no chain.
