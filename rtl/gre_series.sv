@@ -408,15 +408,18 @@ module gre_series
   end
 
   // maximum over each pair of lanes
+  logic [29:0] candidates [4];
+  logic [14:0] level_one [4];
+
   always_comb begin
-    logic [3:0][1:0][14:0] candidates;
-    logic [3:0][14:0] level_one;
-    candidates = '0;
+    for (int k = 0; k < 4; k++) begin
+      candidates[k] = '0;
+    end
     for (int l = 0; l < LANES; l++) begin
       candidates[l] = result_magnitude[l];
     end
     for (int k = 0; k < 4; k++) begin
-      level_one[k] = candidates[k][0] > candidates[k][1] ? candidates[k][0] : candidates[k][1];
+      level_one[k] = candidates[k][14:0] > candidates[k][29:15] ? candidates[k][14:0] : candidates[k][29:15];
     end
     for (int p = 0; p < 2; p++) begin
       pair_largest_next[p] = level_one[2*p] > level_one[2*p+1] ? level_one[2*p] : level_one[2*p+1];
