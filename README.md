@@ -39,8 +39,11 @@ and each of them stands in signoff/pending.
 The cell count is about 2.4 times the plan's estimate of 48,000 and above the locked ceiling of 96,000, although
 within the 1.5 times that ceiling that sign-off holds the synthesized netlist to. The rate unit alone is about
 34,000 cells (eight entry squarers and three shared 16 x 44 multipliers, all in carry-save form), each lane
-about 11,000 and the Gram build about 12,000. No function was padded or cut. The remaining mutants are listed
-in signoff/pending with the reason for each.
+about 11,000 and the Gram build about 12,000. No function was padded or cut. Only four lanes were taken through the flow. At three
+lanes a group takes 257 lane cycles against 267 and at two lanes 337 against 400 (simulated, not synthesized), and
+the rate unit, the Gram build and the stores, which do not shrink with the lanes, hold about half of the cells. The
+remaining mutants are listed in signoff/pending with the reason for each. The last RTL commit after the placed run
+rewrote one `always_comb` block of the series for Icarus without changing its logic.
 
 ## Tools
 
@@ -58,7 +61,8 @@ signoff/kellswater_gre.toml` signs the block off.
 | `make check-floorplan`, `make slvt-share`, `make accumulator-exceptions` | the project's own checks on the placed database |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the bit-exact model |
 
-`build/` holds every generated file and is not committed.
+`build/` holds every generated file and is not committed. `make ci` takes about an hour on eight threads, most of
+it in synthesis and timing-driven global placement, against an aim of 20 minutes.
 
 ## Layout of the repository
 
