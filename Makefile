@@ -49,7 +49,8 @@ signoff-early:
 	signoff run signoff/kellswater_gre.toml --early $(PLACED) --out build/flow/signoff_early
 
 # continuous integration: model tests, the four-state reset run, the bench with its mutants and coverage,
-# and the flow through global placement
+# and the flow through global placement with its report checks. Global placement leaves repair buffers
+# unlegalized, some of them over the notch, so the placement checks read the legalized database.
 .PHONY: ci model-test xprop ci-signoff ci-flow
 ci: model-test xprop ci-signoff ci-flow
 
@@ -67,5 +68,6 @@ ci-flow:
 	$(ORFS) do-floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	scripts/flow_reports $(LOGS) $(REPORTS)
-	signoff run signoff/kellswater_gre.toml --early $(RESULTS)/3_3_place_gp.odb --out build/flow/signoff_early
-	scripts/check_floorplan $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+	signoff run signoff/kellswater_gre.toml --early $(RESULTS)/3_5_place_dp.odb --out build/flow/signoff_early
+	scripts/check_floorplan $(RESULTS)/3_5_place_dp.odb
