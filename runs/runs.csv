@@ -1,5 +1,7 @@
 run,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc,slvt_pct,minutes,peak_gb,record
 synth-1,synthesis,123831,15074.6,53.6,,,,,,21.3,10.5,1.0,floorplan.rst
+place-0,global placement (stopped in repair_design),,,,,,,,,,40,1.8,place_1.rst
 place-1,detailed placement,129778,16637,57.8,-0.287,-66.85,-0.011,1.056 (RUDY),,15.1,44,2.5,place_1.rst
 place-td0,placement resizing,,,,-0.796,-166.03,,,,,,,placement.rst
 place-fix,detailed placement,116654,15779,55.5,-0.006,-0.03,,,,18.2,61,2.4,placement.rst
+place-2,detailed placement with setup repair,130042,16661,57.8,-0.182,-48.77,-0.011,1.057 (RUDY),,16.4,64,2.6,place_2.rst
