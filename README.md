@@ -32,7 +32,7 @@ and each of them stands in signoff/pending.
 | Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 24 / 16 (listed miss) | signoff mutants |
 | Coverage (lines / branches) | 90% / 90% | 99.3% / 97.0% | signoff coverage |
-| Static IR drop per rail | 2% | not yet run | |
+| Static IR drop per rail | 2% | estimate 2.18% VDD, 2.29% VSS (OpenROAD, slow corner, 10% activity); sign-off not run | place-2 |
 | Setup and hold, both modes, both corners, extracted | met | not yet run | |
 | DRC, LVS, antennas | clean | not yet run | |
 
