@@ -5,3 +5,4 @@ place-1,detailed placement,129778,16637,57.8,-0.287,-66.85,-0.011,1.056 (RUDY),,
 place-td0,placement resizing,,,,-0.796,-166.03,,,,,,,placement.rst
 place-fix,detailed placement,116654,15779,55.5,-0.006,-0.03,,,,18.2,61,2.4,placement.rst
 place-2,detailed placement with setup repair,130042,16661,57.8,-0.182,-48.77,-0.011,1.057 (RUDY),,16.4,64,2.6,place_2.rst
+place-3,detailed placement with setup repair,116566,15771,55.5,-0.003,-0.010,-0.011,1.055 (RUDY),,18.2,43,2.5,place_3.rst

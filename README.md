@@ -10,29 +10,29 @@ the SoC places four of them, one for each 100 MHz carrier.
 
 ![placed layout](runs/placed.png)
 
-The picture is the placed database of run `place-fix` (runs/placement.rst): the L outline with the channel
+The picture is the placed database of run `place-fix` (runs/placement.rst, earlier grid pitch): the L outline with the channel
 estimator's notch at the northeast, the channel store against the north edge of the northwest arm, the working
 banks along the south edge of the elbow and the Gram store in the southeast arm.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, made on the RTL of commit 2252bfa. The design is **not
+Figures come from the runs named in the last column, made on the RTL of commit 2252bfa (place-fix) or f4ec13b, which has the same logic (place-3). The design is **not
 signed off**: it has been placed but not yet given a clock tree or routed, so most sign-off checks have not run,
 and each of them stands in signoff/pending.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.017 ns | WNS -6 ps, TNS -0.03 ns after detailed placement (placement parasitics, no clock tree) | place-fix |
+| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.017 ns | WNS -3.0 ps, TNS -0.010 ns on 8 lane endpoints after detailed placement (placement parasitics, no clock tree) | place-3 (runs/place_3.rst) |
 | Throughput, group_cycles x lanes | at most 800 | 180 x 4 = 720 | bench test=workload |
 | Latency of an uncontended request | at most 300 cycles | 273 cycles | bench test=workload |
 | Gram build | (9,216 cycles planned) | 9,236 cycles | bench test=workload |
-| Cells | about 48,000 placed | 118,986 synthesized, 116,654 placed standard cells | place-fix |
+| Cells | about 48,000 placed | 118,978 synthesized, 116,566 placed standard cells | place-3 |
 | Starting utilization of the L | 54% | 52.5% (outline sized at 53.6% from the first synthesis) | runs/floorplan.rst, place-fix |
 | SLVT share | at most 35% | 18.1% | scripts/slvt_share on place-fix |
 | Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 24 / 16 (listed miss) | signoff mutants |
 | Coverage (lines / branches) | 90% / 90% | 99.3% / 97.0% | signoff coverage |
-| Static IR drop per rail | 2% | estimate 2.18% VDD, 2.29% VSS (OpenROAD, slow corner, 10% activity); sign-off not run | place-2 |
+| Static IR drop per rail | 2% | estimate 1.16% VDD, 1.14% VSS (OpenROAD, slow corner, assumed activity); sign-off not run | place-3 |
 | Setup and hold, both modes, both corners, extracted | met | not yet run | |
 | DRC, LVS, antennas | clean | not yet run | |
 
