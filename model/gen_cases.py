@@ -141,7 +141,7 @@ def case_lambda_zero():
 
 
 def case_noise_zero():
-    # lambda takes the strongest diagonal 1000 past full scale, so groups holding that user set OVF
+    # lambda takes the strongest diagonal 1000 past full scale, so groups holding that user are shifted by one
     rng = random.Random(707)
     channel = gaussian_pool(rng, 2 ** 11, 10.0)
     pool = gre.build_pool(channel)
@@ -164,6 +164,43 @@ def case_order():
         for order in (ascending, ascending[::-1], mixed, interleaved):
             requests.append((len(requests), order))
     return channel, (sigma2, sigma2, 0x0100), requests
+
+
+# users on rows of the 64-point Walsh-Hadamard matrix, so every off-diagonal Gram entry is exactly zero.
+# the eight strong users share the sample (1267, 1609), whose diagonal 64 (1267^2 + 1609^2) rounds to
+# 16383 at e_pool = 14, the largest that the pool can hold
+STRONG_SAMPLE = (1267, 1609)
+
+
+def walsh_pool():
+    rng = random.Random(1010)
+    rows = rng.sample(range(gre.ANTENNAS), gre.USERS)
+    channel = []
+    for u, row in enumerate(rows):
+        gain = 1.0 if u < gre.GROUP_USERS else 10 ** (rng.uniform(-20.0, -1.0) / 20)
+        real, imag = (round(gain * part) for part in STRONG_SAMPLE)
+        signs = [-1 if bin(row & m).count("1") & 1 else 1 for m in range(gre.ANTENNAS)]
+        channel.append([(sign * real, sign * imag) for sign in signs])
+    return channel
+
+
+def low_snr(ratio):
+    # lambda and sigma2 are ratio times the strongest diagonal, so that without the group shift the
+    # regularized diagonal of the strong users would pass the 16-bit mantissa
+    channel = walsh_pool()
+    strongest = max(gre.exact_gram(channel)[u][u][0] for u in range(gre.USERS))
+    parameter = round(ratio * strongest)
+    strong = list(range(gre.GROUP_USERS))
+    groups = [strong, strong[::-1], [0, 8, 1, 9, 2, 10, 3, 11], list(range(16, 24))]
+    return channel, (parameter, parameter, 0x0100), list(zip(range(0x40, 0x40 + len(groups)), groups))
+
+
+def case_low_snr():
+    return low_snr(1.5)
+
+
+def case_very_low_snr():
+    return low_snr(4.0)
 
 
 # lane l computes columns l and l + 4, in every step that rounds
@@ -242,6 +279,8 @@ CASES = {
     "noise_zero": case_noise_zero,
     "order": case_order,
     "ties": case_ties,
+    "low_snr": case_low_snr,
+    "very_low_snr": case_very_low_snr,
 }
 
 
@@ -254,9 +293,11 @@ SUMMARIES = {
                   "repeated users",
     "large_lambda": "the degenerate pool with lambda 0xFFFFFFFF, so that the noise term goes negative",
     "lambda_zero": "lambda 0, all-zero user 9 in some groups",
-    "noise_zero": "sigma2 0, lambda large enough to saturate the strongest diagonal",
+    "noise_zero": "sigma2 0, lambda 1000 past full scale on the strongest diagonal, so that its groups are shifted",
     "order": "six user sets, each ascending, descending and in two mixed orders",
     "ties": "the typical pool and set, groups whose rates turn on a negative tie, rotated through the lanes",
+    "low_snr": "eight orthogonal users at the largest diagonal 16383, lambda and sigma2 1.5 times it, power 1.0",
+    "very_low_snr": "the low_snr pool and groups with lambda and sigma2 4 times the largest diagonal",
 }
 
 README_TOP = """\

@@ -144,27 +144,34 @@ def gram_entry(stored, u, v):
 # parameters at the pool scale
 
 def lambda_mantissa(lambda_raw, e_pool):
-    return min(R(lambda_raw, e_pool), MANTISSA_MAX)
+    return R(lambda_raw, e_pool)
 
 
-def sigma2_mantissa(sigma2_raw, e_pool):
-    return saturate_unsigned(R(sigma2_raw, e_pool - 8), 24)
+# the group is brought down by 2^-t when its largest regularized diagonal would pass the mantissa
+def group_shift(stored, users, lamA0):
+    largest = max(stored[u][u][0] for u in users) + lamA0
+    t = 0
+    while R(largest, t) > MANTISSA_MAX:
+        t += 1
+    return t
+
+
+def sigma2_mantissa(sigma2_raw, e_pool, t):
+    return saturate_unsigned(R(sigma2_raw, e_pool + t - 8), 24)
 
 
 # gather
 
-def gather(stored, users, lamA):
+def gather(stored, users, lamA0, t):
     A = [[None] * GROUP_USERS for _ in range(GROUP_USERS)]
-    overflow = False
     for i, ui in enumerate(users):
         for j, uj in enumerate(users):
             if i == j:
-                total = stored[ui][ui][0] + lamA
-                overflow |= total > MANTISSA_MAX
-                A[i][i] = (min(total, MANTISSA_MAX), 0)
+                A[i][i] = (R(stored[ui][ui][0] + lamA0, t), 0)
             else:
-                A[i][j] = gram_entry(stored, ui, uj)
-    return A, overflow
+                entry = gram_entry(stored, ui, uj)
+                A[i][j] = (R(entry[0], t), R(entry[1], t))
+    return A
 
 
 def off_diagonal_bits(A):
@@ -381,10 +388,12 @@ def users_to_field(users):
 
 def evaluate_group(pool, users, tag, lambda_raw, sigma2_raw, power, pool_count=0):
     g = SimpleNamespace(users=list(users), tag=tag, e_pool=pool.e_pool, P=power)
-    g.lamA = lambda_mantissa(lambda_raw, pool.e_pool)
-    g.sig2R = sigma2_mantissa(sigma2_raw, pool.e_pool)
+    g.lamA0 = lambda_mantissa(lambda_raw, pool.e_pool)
+    g.t = group_shift(pool.stored, users, g.lamA0)
+    g.lamA = R(g.lamA0, g.t)
+    g.sig2R = sigma2_mantissa(sigma2_raw, pool.e_pool, g.t)
 
-    g.A, overflow_a = gather(pool.stored, users, g.lamA)
+    g.A = gather(pool.stored, users, g.lamA0, g.t)
     g.a = [g.A[i][i][0] for i in range(GROUP_USERS)]
     g.bo = off_diagonal_bits(g.A)
 
@@ -405,7 +414,7 @@ def evaluate_group(pool, users, tag, lambda_raw, sigma2_raw, power, pool_count=0
         "NEG": any(layer.neg for layer in g.layers),
         "ZERO": 0 in g.a,
         "DOM": weak_dominance(g.acc, g.fX),
-        "OVF": overflow_a or overflow_x or overflow_w or overflow_z,
+        "OVF": overflow_x or overflow_w or overflow_z,
     }
     g.rsp_data = pack_response(g.rates, g.total, tag, pool_count, g.flags)
     return g
@@ -471,6 +480,8 @@ def print_trace(case, index):
     print(f"request {index}: tag {number(tag, 8)} users {users}")
     print(f"LAMBDA {number(case.lambda_raw, 32)} SIGMA2 {number(case.sigma2_raw, 32)} POWER {number(case.power, 16)}")
     print(f"e_pool {number(g.e_pool, 5)}")
+    print(f"lamA0  {number(g.lamA0, 33)}")
+    print(f"t      {number(g.t, 5)}")
     print(f"lamA   {number(g.lamA, 15)}")
     print(f"sig2R  {number(g.sig2R, 24)}")
     print_matrix("A", g.A, "mantissa units")

@@ -103,6 +103,36 @@ def test_orthogonal_groups_clamp_fx():
         assert group.fX == 18
 
 
+# eight orthogonal users at the largest diagonal g, P = 1 and lambda = sigma2 = ratio g, where the MMSE rate
+# is log2(1 + 1 / ratio). Before the group shift the regularized diagonal saturated at 32767 and these
+# groups gave 0.414 and 0.0 b/s/Hz with OVF.
+@pytest.mark.parametrize("name, ratio", [("low_snr", 1.5), ("very_low_snr", 4.0)])
+def test_low_snr_keeps_the_regularized_diagonal(name, ratio):
+    case = gre.load_case(CASES_DIR / name)
+    pool = gre.build_pool(case.channel)
+    strong = list(range(gre.GROUP_USERS))
+    assert all(pool.stored[u][u][0] == 16383 for u in strong)
+    assert case.lambda_raw == case.sigma2_raw == round(ratio * pool.gram[0][0][0])
+    group = gre.evaluate_group(pool, strong, 0, case.lambda_raw, case.sigma2_raw, case.power)
+    assert group.t > 0
+    assert not group.flags["OVF"]
+    expected = math.log2(1 + 1 / ratio)
+    for rate in group.rates:
+        assert abs(rate / 256 - expected) <= 0.01, f"{rate / 256:.4f} against {expected:.4f}"
+
+
+def test_group_shift_bounds_every_entry():
+    rng = random.Random(3)
+    for _ in range(3000):
+        stored = rng.randrange(0, 16385)
+        lamA0 = rng.choice([rng.randrange(0, 1 << 15), rng.randrange(0, 1 << 33)])
+        t = gre.group_shift([[(stored, 0)]], [0], lamA0)
+        assert gre.R(stored + lamA0, t) <= gre.MANTISSA_MAX
+        assert gre.R(lamA0, t) <= gre.MANTISSA_MAX
+        assert t == 0 or gre.R(stored + lamA0, t - 1) > gre.MANTISSA_MAX
+        assert 0 <= t <= 18
+
+
 def test_order_gives_permuted_rates():
     case = gre.load_case(CASES_DIR / "order")
     groups = gre.evaluate_case(case)
