@@ -5,8 +5,9 @@ module gre_gather (
   output logic group_ready,
   input  logic [39:0] group_users,
   input  logic [7:0] group_tag,
-  input  logic [14:0] group_lambda,
-  input  logic [23:0] group_sigma2,
+  input  logic [32:0] group_lambda,
+  input  logic [31:0] group_sigma2,
+  input  logic [4:0] group_exponent,
   input  logic [15:0] group_power,
   input  logic [1:0] group_pool,
   output logic [1:0] gs_read,
@@ -26,7 +27,6 @@ module gre_gather (
   output logic context_slot,
   output logic [3:0] context_bo,
   output logic context_dup,
-  output logic context_overflow,
   output logic [7:0] context_tag,
   output logic [14:0] context_lambda,
   output logic [23:0] context_sigma2,
@@ -69,6 +69,9 @@ module gre_gather (
   logic [4:0] pair;
   logic second_half;
   logic [15:0] magnitude;
+  logic [32:0] lambda_pool;
+  logic [31:0] sigma2_raw;
+  logic [4:0] exponent;
 
   assign group_ready = !loaded;
   assign reciprocal_start = group_valid && !loaded;
@@ -77,8 +80,9 @@ module gre_gather (
     if (group_valid && !loaded) begin
       users <= group_users;
       context_tag <= group_tag;
-      context_lambda <= group_lambda;
-      context_sigma2 <= group_sigma2;
+      lambda_pool <= group_lambda;
+      sigma2_raw <= group_sigma2;
+      exponent <= group_exponent;
       context_power <= group_power;
       context_pool <= group_pool;
     end
@@ -162,14 +166,28 @@ module gre_gather (
   logic [1:0] pending_half;
   logic [1:0] pending_swap;
   logic [1:0] pending_dup;
-  logic accept;
+  logic pending_move;
   logic issue;
   logic [1:0] issue_entry;
   logic reading;
 
+  // raw entries, registered straight from the Gram store
+  logic [1:0] raw_entry;
+  logic [1:0][2:0] raw_row;
+  logic [1:0][2:0] raw_col;
+  logic [1:0] raw_swap;
+  logic [1:0] raw_dup;
+  logic raw_diagonal;
+  logic [1:0][15:0] raw_real;
+  logic [1:0][15:0] raw_imag;
+  logic raw_move;
+  logic scaled;
+
+  // the diagonal pairs come first and only feed the group shift, while the other entries wait for it
   assign reading = loaded && pair != 5'(PAIRS);
-  assign accept = candidates_clear;
-  assign issue = reading && (!pending || accept);
+  assign raw_move = raw_entry != '0 && (raw_diagonal || (scaled && candidates_clear));
+  assign pending_move = pending && (raw_entry == '0 || raw_move);
+  assign issue = reading && (!pending || pending_move);
 
   always_comb begin
     if (second_half) begin
@@ -204,86 +222,238 @@ module gre_gather (
     end
   end
 
-  // entries of A from the Gram words
+  always_ff @(posedge clk) begin
+    if (pending_move) begin
+      raw_row <= pending_row;
+      raw_col <= pending_col;
+      raw_swap <= pending_swap;
+      raw_dup <= pending_dup;
+      raw_diagonal <= pending_row[0] == pending_col[0];
+      for (int e = 0; e < 2; e++) begin
+        logic [63:0] sram_word;
+        logic [31:0] word;
+        sram_word = pending_sram[e] ? gs_read_data[1] : gs_read_data[0];
+        word = pending_half[e] ? sram_word[63:32] : sram_word[31:0];
+        raw_real[e] <= word[15:0];
+        raw_imag[e] <= word[31:16];
+      end
+    end
+  end
+
+  // diagonals and their maximum
+  logic [7:0][14:0] diagonal_raw;
+  logic [14:0] diagonal_largest;
+  logic [3:0] diagonal_count;
+  logic [14:0] largest_next;
+  logic [1:0][14:0] raw_value;
+
+  assign raw_value = {raw_real[1][14:0], raw_real[0][14:0]};
+
+  always_comb begin
+    largest_next = diagonal_largest;
+    for (int e = 0; e < 2; e++) begin
+      if (raw_entry[e] && raw_value[e] > largest_next) begin
+        largest_next = raw_value[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (raw_move && raw_diagonal) begin
+      for (int e = 0; e < 2; e++) begin
+        if (raw_entry[e]) begin
+          diagonal_raw[raw_row[e]] <= raw_value[e];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_valid && !loaded) begin
+      diagonal_largest <= '0;
+      diagonal_count <= '0;
+    end else if (raw_move && raw_diagonal) begin
+      diagonal_largest <= largest_next;
+      diagonal_count <= diagonal_count + 4'(raw_entry[0]) + 4'(raw_entry[1]);
+    end
+  end
+
+  // group shift t, the smallest with R(S, t) <= 32767 for S = largest diagonal + lambda.
+  // R(S, t) <= 32767 holds exactly when S >> (t - 1) < 65535, or S < 32768 for t = 0.
+  logic [4:0] scale_step;
+  logic [33:0] largest_sum;
+  logic [4:0] shift;
+  logic [4:0] shift_found;
+
+  always_comb begin
+    shift_found = 5'd19;
+    for (int t = 19; t > 0; t--) begin
+      if ((largest_sum >> (t - 1)) < 34'd65535) begin
+        shift_found = 5'(t);
+      end
+    end
+    if (largest_sum < 34'd32768) begin
+      shift_found = 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (group_valid && !loaded)) begin
+      scale_step <= '0;
+      scaled <= 1'b0;
+    end else begin
+      scale_step <= {scale_step[3:0], diagonal_count == 4'd8 && scale_step == '0 && !scaled};
+      if (scale_step[2]) begin
+        scaled <= 1'b1;
+      end
+    end
+  end
+
+  // rounding offsets for R(x, t) and R(-x, t) on 16-bit entries, which are 0 for every t from 16 up
+  logic [15:0] round_half;
+  logic [15:0] round_half_below;
+  logic [16:0] round_half_above;
+  logic [4:0] round_shift;
+  logic round_exact;
+  logic [33:0] lambda_half;
+  logic signed [6:0] sigma2_shift;
+  logic [32:0] sigma2_half;
+  logic [40:0] sigma2_shifted;
+
+  assign sigma2_shifted = (sigma2_shift > 7'sd0) ? 41'(sigma2_half >> sigma2_shift) : 41'(sigma2_half) << (-sigma2_shift);
+
+  always_ff @(posedge clk) begin
+    if (scale_step[0]) begin
+      largest_sum <= 34'(diagonal_largest) + 34'(lambda_pool);
+    end
+    if (scale_step[1]) begin
+      shift <= shift_found;
+    end
+    if (scale_step[2]) begin
+      round_exact <= shift == 5'd0;
+      round_shift <= shift > 5'd16 ? 5'd16 : shift;
+      round_half <= shift == 5'd0 ? 16'd0 : 16'(17'd1 << (shift > 5'd16 ? 5'd15 : shift - 5'd1));
+      round_half_below <= shift == 5'd0 ? 16'd0 : 16'((17'd1 << (shift > 5'd16 ? 5'd15 : shift - 5'd1)) - 17'd1);
+      round_half_above <= shift == 5'd0 ? 17'd1 : (17'd1 << (shift > 5'd16 ? 5'd15 : shift - 5'd1)) + 17'd1;
+      lambda_half <= 34'(lambda_pool) + (shift == 5'd0 ? 34'd0 : 34'd1 << (shift - 5'd1));
+      sigma2_shift <= 7'(exponent) + 7'(shift) - 7'sd8;
+    end
+    if (scale_step[3]) begin
+      context_lambda <= 15'(lambda_half >> shift);
+      sigma2_half <= (sigma2_shift > 7'sd0) ? 33'(sigma2_raw) + (33'd1 << (sigma2_shift - 7'sd1)) : 33'(sigma2_raw);
+    end
+    if (scale_step[4]) begin
+      context_sigma2 <= sigma2_shifted > 41'hFF_FFFF ? 24'hFF_FFFF : sigma2_shifted[23:0];
+    end
+  end
+
+  // regularized diagonals a_i = R(Gm_uu + lambda, t), two a cycle to the reciprocal unit.
+  // they never saturate, because each is at most R(S, t).
+  logic [2:0] diagonal_step;
+  logic [1:0] diagonal_pair;
+  logic diagonal_summed;
+  logic [1:0][2:0] summed_index;
+  logic [1:0][33:0] diagonal_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (group_valid && !loaded)) begin
+      diagonal_step <= '0;
+      diagonal_summed <= 1'b0;
+    end else begin
+      if (scale_step[2]) begin
+        diagonal_step <= 3'd4;
+      end else if (diagonal_step != '0) begin
+        diagonal_step <= diagonal_step - 3'd1;
+      end
+      diagonal_summed <= diagonal_step != '0;
+    end
+  end
+
+  assign diagonal_pair = 2'(3'd4 - diagonal_step);
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      diagonal_sum[e] <= 34'(diagonal_raw[{diagonal_pair, 1'(e)}]) + lambda_half;
+      summed_index[e] <= {diagonal_pair, 1'(e)};
+      diagonal_index[e] <= summed_index[e];
+      diagonal_value[e] <= 15'(diagonal_sum[e] >> shift);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      diagonal_valid <= '0;
+    end else begin
+      diagonal_valid <= {2{diagonal_summed}};
+    end
+  end
+
+  // off-diagonal entries of A, rounded by t, and their conjugates
+  function automatic logic [15:0] round_entry(input logic [15:0] x, input logic [15:0] half_below,
+                                               input logic [15:0] half, input logic exact, input logic [4:0] k);
+    logic [16:0] total;
+    total = {x[15], x} + {1'b0, (x[15] && !exact) ? half_below : half};
+    round_entry = 16'($signed(total) >>> k);
+  endfunction
+
+  // -x is formed as ~x + 1, and the 1 merges with the offset, so that each rounding is one adder
+  function automatic logic [15:0] round_negated(input logic [15:0] x, input logic [15:0] half,
+                                                 input logic [16:0] half_above, input logic exact, input logic [4:0] k);
+    logic [16:0] total;
+    logic carry;
+    carry = exact || x[15] || x == '0;
+    total = {~x[15], ~x} + (carry ? half_above : {1'b0, half});
+    round_negated = 16'($signed(total) >>> k);
+  endfunction
+
   logic [3:0] load_valid;
   logic [3:0][1:0] load_bank;
   logic [3:0][2:0] load_row;
   logic [3:0] load_half;
   logic [3:0][31:0] load_data;
-  logic [1:0] load_diagonal;
-  logic [1:0][14:0] load_value;
-  logic [1:0] load_saturated;
-  logic [1:0][15:0] load_magnitude;
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    logic [63:0] sram_word;
-    logic [31:0] word;
     logic [15:0] real_part;
     logic [15:0] imag_part;
     logic [15:0] imag_negated;
-    logic [15:0] real_magnitude;
-    logic [15:0] imag_magnitude;
-    logic [16:0] sum;
-    logic diagonal;
     logic [31:0] upper;
     logic [31:0] lower;
 
-    assign sram_word = pending_sram[e] ? gs_read_data[1] : gs_read_data[0];
-    assign word = pending_half[e] ? sram_word[63:32] : sram_word[31:0];
-    assign real_part = word[15:0];
-    assign imag_part = word[31:16];
-    assign imag_negated = -imag_part;
-    assign real_magnitude = real_part[15] ? -real_part : real_part;
-    assign imag_magnitude = imag_part[15] ? imag_negated : imag_part;
-    assign sum = {1'b0, real_part} + {2'b0, context_lambda};
-    assign diagonal = pending_row[e] == pending_col[e];
-
-    assign load_diagonal[e] = pending_entry[e] && diagonal;
-    assign load_saturated[e] = load_diagonal[e] && sum > 17'd32767;
-    assign load_value[e] = sum > 17'd32767 ? 15'd32767 : sum[14:0];
+    assign real_part = round_entry(raw_real[e], round_half_below, round_half, round_exact, round_shift);
+    assign imag_part = round_entry(raw_imag[e], round_half_below, round_half, round_exact, round_shift);
+    assign imag_negated = round_negated(raw_imag[e], round_half, round_half_above, round_exact, round_shift);
 
     always_comb begin
-      load_magnitude[e] = '0;
-      if (diagonal) begin
-        upper = {16'd0, 1'b0, load_value[e]};
-        lower = upper;
-      end else if (pending_dup[e]) begin
+      if (raw_dup[e]) begin
         upper = {16'd0, real_part};
         lower = upper;
-        load_magnitude[e] = real_magnitude;
-      end else if (pending_swap[e]) begin
+      end else if (raw_swap[e]) begin
         upper = {imag_negated, real_part};
         lower = {imag_part, real_part};
-        load_magnitude[e] = real_magnitude | imag_magnitude;
       end else begin
         upper = {imag_part, real_part};
         lower = {imag_negated, real_part};
-        load_magnitude[e] = real_magnitude | imag_magnitude;
       end
     end
 
-    assign load_valid[2*e] = pending_entry[e];
-    assign load_bank[2*e] = pending_col[e][1:0];
-    assign load_row[2*e] = pending_row[e];
-    assign load_half[2*e] = pending_col[e][2];
+    assign load_valid[2*e] = raw_entry[e];
+    assign load_bank[2*e] = raw_col[e][1:0];
+    assign load_row[2*e] = raw_row[e];
+    assign load_half[2*e] = raw_col[e][2];
     assign load_data[2*e] = upper;
-    assign load_valid[2*e+1] = pending_entry[e] && !diagonal;
-    assign load_bank[2*e+1] = pending_row[e][1:0];
-    assign load_row[2*e+1] = pending_col[e];
-    assign load_half[2*e+1] = pending_row[e][2];
+    assign load_valid[2*e+1] = raw_entry[e];
+    assign load_bank[2*e+1] = raw_row[e][1:0];
+    assign load_row[2*e+1] = raw_col[e];
+    assign load_half[2*e+1] = raw_row[e][2];
     assign load_data[2*e+1] = lower;
   end
 
   always_ff @(posedge clk) begin
-    if (pending && accept) begin
+    if (raw_move && !raw_diagonal) begin
       candidate_bank <= load_bank;
       candidate_row <= load_row;
       candidate_half <= load_half;
       candidate_data <= load_data;
-    end
-    for (int e = 0; e < 2; e++) begin
-      diagonal_index[e] <= pending_row[e];
-      diagonal_value[e] <= load_value[e];
     end
   end
 
@@ -293,23 +463,27 @@ module gre_gather (
       loaded <= 1'b0;
       finished <= 1'b0;
       pending <= 1'b0;
+      raw_entry <= '0;
       candidate_valid <= '0;
-      diagonal_valid <= '0;
       context_slot <= 1'b0;
       pair <= '0;
       second_half <= 1'b0;
     end else begin
-      diagonal_valid <= (pending && accept) ? load_diagonal : 2'b00;
-
-      if (pending && accept) begin
+      if (raw_move && !raw_diagonal) begin
         candidate_valid <= load_valid;
       end else begin
         candidate_valid <= candidate_valid & ~candidate_granted;
       end
 
+      if (pending_move) begin
+        raw_entry <= pending_entry;
+      end else if (raw_move) begin
+        raw_entry <= '0;
+      end
+
       if (issue) begin
         pending <= 1'b1;
-      end else if (accept) begin
+      end else if (pending_move) begin
         pending <= 1'b0;
       end
 
@@ -328,7 +502,7 @@ module gre_gather (
         second_half <= 1'b0;
       end
 
-      if (loaded && !reading && !pending && candidate_valid == '0) begin
+      if (loaded && !reading && !pending && raw_entry == '0 && candidate_valid == '0) begin
         finished <= 1'b1;
       end
 
@@ -340,16 +514,27 @@ module gre_gather (
     end
   end
 
-  // flags and the largest off-diagonal component
+  // flags and the largest off-diagonal component, taken from the rounded entries
+  logic [1:0][15:0] candidate_magnitude;
+
+  for (genvar e = 0; e < 2; e++) begin : g_magnitude
+    logic [15:0] real_part;
+    logic [15:0] imag_part;
+
+    assign real_part = candidate_data[2*e][15:0];
+    assign imag_part = candidate_data[2*e][31:16];
+    assign candidate_magnitude[e] = (real_part[15] ? -real_part : real_part) | (imag_part[15] ? -imag_part : imag_part);
+  end
+
   always_ff @(posedge clk) begin
     if (group_valid && !loaded) begin
       magnitude <= '0;
       context_dup <= 1'b0;
-      context_overflow <= 1'b0;
-    end else if (pending && accept) begin
-      magnitude <= magnitude | (pending_entry[0] ? load_magnitude[0] : '0) | (pending_entry[1] ? load_magnitude[1] : '0);
-      context_dup <= context_dup | |(pending_entry & pending_dup);
-      context_overflow <= context_overflow | |load_saturated;
+    end else begin
+      magnitude <= magnitude | (candidate_valid[0] ? candidate_magnitude[0] : '0) | (candidate_valid[2] ? candidate_magnitude[1] : '0);
+      if (raw_move && !raw_diagonal) begin
+        context_dup <= context_dup | |(raw_entry & raw_dup);
+      end
     end
   end
 

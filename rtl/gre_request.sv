@@ -21,8 +21,9 @@ module gre_request (
   input  logic group_ready,
   output logic [39:0] group_users,
   output logic [7:0] group_tag,
-  output logic [14:0] group_lambda,
-  output logic [23:0] group_sigma2,
+  output logic [32:0] group_lambda,
+  output logic [31:0] group_sigma2,
+  output logic [4:0] group_exponent,
   output logic [15:0] group_power,
   output logic [1:0] group_pool,
   input  logic result_valid,
@@ -108,27 +109,20 @@ module gre_request (
   end
 
   // input register
-  // the rounding offsets are added here so that the next stage only shifts
-  logic [31:0] sigma2_half;
+  // the rounding offset of lambda is added here so that the next stage only shifts.
+  // sigma2 goes on unscaled, because its shift also needs the group shift that the gather finds.
   logic [31:0] lambda_half;
-  logic signed [5:0] sigma2_shift;
   logic [39:0] held_users;
   logic [7:0] held_tag;
   logic [32:0] held_lambda;
-  logic [32:0] held_sigma2;
+  logic [31:0] held_sigma2;
   logic [15:0] held_power;
   logic [1:0] held_pool;
-
-  assign sigma2_shift = 6'(pool_exponent) - 6'sd8;
 
   always_comb begin
     lambda_half = '0;
     if (pool_exponent != 5'd0) begin
       lambda_half[pool_exponent - 5'd1] = 1'b1;
-    end
-    sigma2_half = '0;
-    if (sigma2_shift > 6'sd0) begin
-      sigma2_half[pool_exponent - 5'd9] = 1'b1;
     end
   end
 
@@ -147,7 +141,7 @@ module gre_request (
       held_users <= req_users;
       held_tag <= req_tag;
       held_lambda <= {1'b0, set_lambda} + {1'b0, lambda_half};
-      held_sigma2 <= {1'b0, set_sigma2} + {1'b0, sigma2_half};
+      held_sigma2 <= set_sigma2;
       held_power <= set_power;
       held_pool <= pool_count;
     end
@@ -155,10 +149,8 @@ module gre_request (
 
   // group register
   logic [32:0] lambda_shifted;
-  logic [40:0] sigma2_shifted;
 
   assign lambda_shifted = held_lambda >> pool_exponent;
-  assign sigma2_shifted = (sigma2_shift > 6'sd0) ? {8'd0, held_sigma2 >> sigma2_shift} : {8'd0, held_sigma2} << (-sigma2_shift);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,8 +166,9 @@ module gre_request (
     if (move) begin
       group_users <= held_users;
       group_tag <= held_tag;
-      group_lambda <= (lambda_shifted > 33'd32767) ? 15'd32767 : lambda_shifted[14:0];
-      group_sigma2 <= (sigma2_shifted > 41'hFF_FFFF) ? 24'hFF_FFFF : sigma2_shifted[23:0];
+      group_lambda <= lambda_shifted;
+      group_sigma2 <= held_sigma2;
+      group_exponent <= pool_exponent;
       group_power <= held_power;
       group_pool <= held_pool;
     end

@@ -10,7 +10,6 @@ module gre_series
   input  logic context_slot,
   input  logic [3:0] context_bo,
   input  logic context_dup,
-  input  logic context_overflow,
   input  logic [7:0] context_tag,
   input  logic [14:0] context_lambda,
   input  logic [23:0] context_sigma2,
@@ -494,7 +493,7 @@ module gre_series
   always_ff @(posedge clk) begin
     dominance_hit <= dominance_now;
     if (context_take) begin
-      overflow <= context_overflow;
+      overflow <= 1'b0;
       dominance_seen <= 1'b0;
     end else begin
       overflow <= overflow || |((result_x | result_w) & lane_out_sat);

@@ -267,8 +267,9 @@ module kellswater_gre
   logic group_ready;
   logic [39:0] group_users;
   logic [7:0] group_tag;
-  logic [14:0] group_lambda;
-  logic [23:0] group_sigma2;
+  logic [32:0] group_lambda;
+  logic [31:0] group_sigma2;
+  logic [4:0] group_exponent;
   logic [15:0] group_power;
   logic [1:0] group_pool;
   logic result_valid;
@@ -299,6 +300,7 @@ module kellswater_gre
     .group_tag(group_tag),
     .group_lambda(group_lambda),
     .group_sigma2(group_sigma2),
+    .group_exponent(group_exponent),
     .group_power(group_power),
     .group_pool(group_pool),
     .result_valid(result_valid),
@@ -326,7 +328,6 @@ module kellswater_gre
   logic context_slot;
   logic [3:0] context_bo;
   logic context_dup;
-  logic context_overflow;
   logic [7:0] context_tag;
   logic [14:0] context_lambda;
   logic [23:0] context_sigma2;
@@ -353,6 +354,7 @@ module kellswater_gre
     .group_tag(group_tag),
     .group_lambda(group_lambda),
     .group_sigma2(group_sigma2),
+    .group_exponent(group_exponent),
     .group_power(group_power),
     .group_pool(group_pool),
     .gs_read(gs_read),
@@ -372,7 +374,6 @@ module kellswater_gre
     .context_slot(context_slot),
     .context_bo(context_bo),
     .context_dup(context_dup),
-    .context_overflow(context_overflow),
     .context_tag(context_tag),
     .context_lambda(context_lambda),
     .context_sigma2(context_sigma2),
@@ -424,7 +425,6 @@ module kellswater_gre
     .context_slot(context_slot),
     .context_bo(context_bo),
     .context_dup(context_dup),
-    .context_overflow(context_overflow),
     .context_tag(context_tag),
     .context_lambda(context_lambda),
     .context_sigma2(context_sigma2),

@@ -1259,6 +1259,8 @@ module kellswater_gre_tb;
 
   task automatic run_order();
     read_case(0, "order");
+    read_case(1, "low_snr");
+    read_case(2, "very_low_snr");
     start_run();
     commit_case(0);
     load_pool(0, 0);
@@ -1266,7 +1268,16 @@ module kellswater_gre_tb;
     send(0, 0, case_requests[0], 15);
     send(0, 0, case_requests[0], 15, 5);
     drain();
-    expect_groups(2 * case_requests[0]);
+
+    // lambda above the largest diagonal, so that the groups are shifted
+    commit_case(1);
+    load_pool(1, 0);
+    send(1, 0, case_requests[1], 10);
+    commit_case(2);
+    send(2, 0, case_requests[2], 10, 3);
+    drain();
+    wait_pool(2);
+    expect_groups(taken_since_reset);
   endtask
 
   task automatic run_backpressure();
