@@ -4,7 +4,8 @@ Kellswater-GRE design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it: area and
 pin counts against the floorplan, timing budgets, the clock and power plans, and the design's own hazards. Every
 finding below is shown by its failing case. R1 to R11 came from that review. R12 to R18 were found later, while the
-number formats, memory maps and budgets were worked out in full and checked against the bit-exact model.
+number formats, memory maps and budgets were worked out in full and checked against the bit-exact model. R19 came
+from working a low-SNR group through the scaling of λ.
 
 High severity means a wrong result or a missed target in normal operation, medium a wrong result in a corner case
 or under reset, and low a fault in a figure of the plan or a lost margin. Tests are named as the testbench runs
@@ -160,3 +161,14 @@ scripts, and the sign-off checks.
        pools. It departs from one exponent per matrix for D^-1 and Z, which the requirements fix, so it waits for
        the customer's agreement.
      - No test yet. A case with a zero user and a small λ is to be added to ``tests/cases``.
+   * - R19
+     - high
+     - Eight orthogonal users, each at the pool's largest diagonal of 16383 mantissa steps, with P = 1 and
+       λ = σ² = 1.5 times that diagonal. The diagonal of A should be 2.5 times it, but ``a_i`` was clamped at
+       32767, so every layer read 0.41 b/s/Hz with OVF against 0.74 for exact MMSE. At λ = σ² = 4 times the
+       diagonal lamA itself was clamped, and the layers read 0 against 0.32.
+     - Each group is shifted by the smallest t that keeps its largest diagonal plus λ within 32767, and A, λ and
+       σ² are all rounded to that scale, so nothing downstream changes width. The groups now read 0.738 and
+       0.320 b/s/Hz without a flag. OVF can no longer come from the diagonal.
+     - ``tests/cases/low_snr`` and ``very_low_snr`` in ``test=order``; ``test_low_snr_keeps_the_regularized_diagonal``
+       and ``test_group_shift_bounds_every_entry`` in the model tests

@@ -135,22 +135,43 @@ Parameters
 ~~~~~~~~~~
 
 LAMBDA and SIGMA2 are given in units of the exact Gram (squared sample units) and POWER in Q8.8. When a group is
-accepted they are brought to the scale of its pool::
+accepted, λ is brought to the scale of its pool without a clamp. The group then gets its own shift t, the smallest
+that keeps its largest regularized diagonal within the 16-bit mantissa, and λ and σ² are brought to the scale of
+the group::
 
-   lamA  = min(R(LAMBDA, e_pool), 32767)
-   sig2R = min(R(SIGMA2, e_pool - 8), 2^24 - 1)             (8 fraction bits, exact left shift when e_pool < 8)
+   lamA0 = R(LAMBDA, e_pool)                                up to 33 bits
+   S     = max over i of Gm[u_i][u_i], plus lamA0
+   t     = smallest t ≥ 0 with R(S, t) ≤ 32767               (0 to 18)
+   lamA  = R(lamA0, t)
+   sig2R = min(R(SIGMA2, e_pool + t - 8), 2^24 - 1)         (8 fraction bits, exact left shift when e_pool + t < 8)
    P     = POWER
+
+Because R is monotonic, lamA and every a_i of the gather are at most R(S, t) ≤ 32767, so the regularized diagonal
+never saturates. A stored diagonal is at most 16384, so t > 0 only when lamA0 is above 16383. The minimal t then
+leaves R(S, t) at 16384 or more, and every a_i, which is at least lamA, stays above about 2^13. S is below
+2^32 + 2^14, which bounds t at 18. Because lamA0 is below 2^(32 - e_pool) + 1, ``e_pool + t`` is at most 19 when
+t > 0 and at most 24 otherwise, so the shift of σ² keeps its range of -8 to 16.
+
+A, λ and σ² of the group are all in units of 2^(e_pool + t), and Z in the inverse unit. The rate unit forms only
+products such as λz, λ²c and σ²z that do not depend on the unit, so it needs no knowledge of t. With t = 0 the
+results equal those of a rule that clamps nothing. The group shift replaces a clamp of ``a_i`` and of lamA at
+32767, which at λ = σ² = 1.5 times the largest diagonal gave 0.41 b/s/Hz instead of 0.74 (review R19).
 
 Gather and reciprocals
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The gather reads the 8 diagonal entries, then the 28 off-diagonal pairs, and forms A::
+The gather reads the 8 diagonal entries, finds S and t from them, then reads the 28 off-diagonal pairs, and forms A
+with every entry rounded by t::
 
-   a_i  = A_ii = min(Gm[u_i][u_i] + lamA, 32767)             (real)
-   A_ij = Gm[u_i][u_j]                                       u_i < u_j
-   A_ij = conj(Gm[u_j][u_i])                                 u_i > u_j
-   A_ij = (Gm[u_i][u_i], 0)                                  u_i = u_j, i ≠ j (repeated user)
+   a_i  = A_ii = R(Gm[u_i][u_i] + lamA0, t)                 (real)
+   A_ij = R(Gm[u_i][u_j], t)                                u_i < u_j, per component
+   A_ij = conj(R(Gm[u_j][u_i], t))                          u_i > u_j
+   A_ij = (R(Gm[u_i][u_i], t), 0)                           u_i = u_j, i ≠ j (repeated user)
    bo   = bitlen(max over i ≠ j of max(|Re A_ij|, |Im A_ij|))    (0 to 15)
+
+R is odd, so the conjugate may be taken before or after the rounding. A component of an off-diagonal entry is at
+most the largest diagonal (Cauchy-Schwarz), so it stays within ±32767 as well. The diagonal of A goes only to the
+reciprocal unit and is not written to the banks, because the X step sets ``x_ii = 0``.
 
 The reciprocal unit inverts the diagonal with one shared exponent::
 
@@ -317,7 +338,10 @@ Each flag is set for the group when its condition holds for any entry or layer.
    * - DOM
      - ``2 · Re acc_kk ≥ 3 · 2^(2fX)`` for some k, taken on the exact W accumulator before rounding
    * - OVF
-     - a saturation acted on some ``a_i`` or in the rounding of X, W or Z
+     - a saturation acted in the rounding of X, W or Z
+
+By the bounds of the X, W and Z steps only a W entry that rounds up to 32768 can raise OVF, and no test case
+does. The flag is kept as a guard.
 
 DOM says that ``(X^2)_kk ≥ 1/2``. Since ``(X^2)_kk`` is the squared norm of row k of the symmetrically scaled
 ``D^-1/2 E D^-1/2``, which has the eigenvalues of X, the condition implies ``ρ(X) ≥ 0.71`` and a truncation error of
@@ -351,7 +375,8 @@ Units
      - admission, result slots, build start, pool count, parameter snapshot per group
    * - Gather
      - ``gre_gather``
-     - 36 Gram reads, conjugation below the diagonal, λ on the diagonal, bo, A into the banks
+     - 36 Gram reads, λ on the diagonal, group shift t, σ² at the group scale, rounding by t, conjugation below
+       the diagonal, bo, A into the banks
    * - Reciprocal
      - ``gre_reciprocal``
      - the eight diagonal reciprocals and fD, pipelined
@@ -541,7 +566,10 @@ uncontended group has eight users of one parity, so that all 36 Gram reads fall 
    * - gather, 36 reads, worst case on one Gram macro
      - 36
      - diagonals first
-   * - reciprocals, 12 cycles after the last diagonal
+   * - read data register, group shift after the last diagonal
+     - 5
+     - off-diagonal entries wait for t
+   * - reciprocals, 12 cycles after the last ``a_i``
      - 0
      - overlapped with the off-diagonal reads
    * - X step, 56 products
@@ -560,7 +588,7 @@ uncontended group has eight users of one parity, so that all 36 Gram reads fall 
      - 3
      -
    * - request to result
-     - 255 to 265
+     - 260 to 270
      - limit 300 (review R17)
 
 The lanes are busy about 176 cycles a group (X, W and Z steps). The gather and the rate unit overlap the groups on
