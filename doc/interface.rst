@@ -248,7 +248,7 @@ Request and result
    * - ``[125]``
      - DOM, the series is poor for this group (spectral radius of X at least 0.71)
    * - ``[126]``
-     - OVF, a saturation acted in the diagonals or in X, W or Z
+     - OVF, a saturation acted in the rounding of X, W or Z
    * - ``[127]``
      - 0
 
@@ -509,9 +509,9 @@ not be trusted.
      - Computed as defined. DOM is set when the spectral radius of X is certain to be 0.71 or more. A group with a
        larger radius can still pass without DOM (review R13).
      - DOM
-   * - λ or a diagonal beyond the 16-bit range
-     - The regularized diagonal saturates at 32767.
-     - OVF
+   * - λ large against the pool's diagonals (low SNR)
+     - The group is scaled down by its own shift, so the regularized diagonal keeps its full value.
+     - none
    * - rate above 15.996 b/s/Hz
      - Rate 4095.
      - SAT
