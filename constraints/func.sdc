@@ -59,8 +59,9 @@ set_output_delay {*}$pclk_edge -max 5000 $apb_outputs
 set_output_delay {*}$pclk_edge -min 0 $apb_outputs
 
 # resets
-# rst_n and presetn assert asynchronously and reach only the clear pins of the reset synchronizers.
-# They are bounded at half a clk period to keep each synchronizer near its pin, and have no hold check.
+# rst_n and presetn are asynchronous and reach only the D pin of the first stage of their reset
+# synchronizer. They are bounded at half a clk period to keep that stage near its pin, and have no
+# hold check because the synchronizer takes a pin that changes at its edge.
 set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

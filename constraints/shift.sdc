@@ -53,9 +53,9 @@ set_output_delay {*}$pclk_edge -max 1000 $apb_outputs
 set_output_delay {*}$pclk_edge -min 0 $apb_outputs
 
 # resets
-# With the synchronizers bypassed, rst_n and presetn drive the synchronous resets of their whole domain.
-# The tester moves them only while the clocks are stopped, so they are bounded at half a shift period
-# without a hold check.
+# With the synchronizers bypassed, rst_n and presetn drive the port and logic resets of their whole
+# domain, both synchronous. The tester moves them only while the clocks are stopped, so they are
+# bounded at half a shift period without a hold check.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

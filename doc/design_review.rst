@@ -4,7 +4,8 @@ Kellswater-GRE design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it: area and
 pin counts against the floorplan, timing budgets, the clock and power plans, and the design's own hazards. Every
 finding below is shown by its failing case. R1 to R11 came from that review. R12 to R18 were found later, while the
-number formats, memory maps and budgets were worked out in full and checked against the bit-exact model.
+number formats, memory maps and budgets were worked out in full and checked against the bit-exact model. R19 came
+from a later reading of the reset scheme, and its fix replaces that of R2.
 
 High severity means a wrong result or a missed target in normal operation, medium a wrong result in a corner case
 or under reset, and low a fault in a figure of the plan or a lost margin. Tests are named as the testbench runs
@@ -160,3 +161,18 @@ scripts, and the sign-off checks.
        pools. It departs from one exponent per matrix for D^-1 and Z, which the requirements fix, so it waits for
        the customer's agreement.
      - No test yet. A case with a zero user and a small λ is to be added to ``tests/cases``.
+   * - R19
+     - high
+     - ``rst_n`` falls 200 ps before an edge. The fix of R2 drops ``req_ready`` at once through an AND with a reset
+       that asserts asynchronously, so the scheduler, which is not in reset, sees ``req_ready`` fall 200 ps before
+       its own sampling edge and can take the request in some of its flops and not in others. ``ch_tready``,
+       ``rsp_valid`` and ``pready`` have the same fault. The pin has no launch clock, so no timing check covers this
+       path, and RTL simulation without port delays shows the port low in time.
+     - The reset synchronizers have no clear, so each reset is asserted and released on an edge. A port reset runs
+       one cycle ahead of the logic reset, and the four ports are registers that drive their pins directly, low at
+       every edge at which their logic is reset.
+     - Every bench run fails when one of the four ports changes more than 50 ps after a rising edge of its clock,
+       or completes a transfer while its logic is in reset. ``test=reset_clk`` (``rst_n`` 200 ps before an edge),
+       ``test=reset_apb`` (``presetn`` 200 ps before the end of an access), ``test=reset_order`` (both 600 ps
+       before an edge). On the design with the fix of R2 these runs failed with ``ch_tready`` moving 817 ps and
+       ``pready`` 9,800 ps and 9,400 ps after an edge.

@@ -174,11 +174,11 @@ clock arrival at the port registers.
      - south
 
 ``scan_en`` and ``test_mode`` are 0 in functional operation and 1 during scan shift, when both clocks run at
-200 MHz. ``test_mode`` = 1 makes each reset pin drive its domain's synchronized reset directly. In RTL ``scan_in``
+200 MHz. ``test_mode`` = 1 makes each reset pin drive its domain's port and logic resets directly. In RTL ``scan_in``
 is unused and ``scan_out`` is 0, because the eight chains are stitched after placement.
 
-Every output is driven from a register. ``ch_tready``, ``req_ready``, ``rsp_valid`` and ``pready`` are each
-ANDed with their domain's synchronized reset, which falls as soon as the reset pin is asserted.
+Every output is driven straight from a register, so every output changes only just after a rising edge of its
+own clock, in reset too.
 
 
 Channel stream
@@ -397,10 +397,29 @@ Where requests meet
 Resets
 ------
 
-Each synchronized reset rises at the second rising edge of its clock after the reset pin is released (at once in
-``test_mode``). From the next cycle on, the ports of that domain follow their normal rules. While a reset is
-asserted, no port of its domain completes a transfer, because its ready or valid output is low from the moment the
-pin falls.
+Each reset pin is sampled at the rising edges of its domain's clock, and the clock must run while the pin is low.
+A reset pulse must last at least 1.5 periods of that clock, so that it spans an edge with the synchronizer's setup
+and hold met. Edges are counted from the first one after the pin moves, for a pin that moves between edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Edges after the pin falls
+     - Ports of the domain
+   * - 1 to 3
+     - Transfers complete as usual. The logic then resets, so a beat, request or APB write taken at these
+       edges is lost with the rest of its state, and a result taken at them has left the block.
+   * - 4 onwards, until edge 3 after the pin rises
+     - The logic is reset at each of these edges. ``ch_tready``, ``req_ready``, ``rsp_valid`` and ``pready`` are
+       low, so no transfer completes.
+   * - 3 after the pin rises
+     - Last edge of the logic reset. ``ch_tready`` and ``pready`` rise just after it.
+   * - 4 after the pin rises, onwards
+     - The ports follow their normal rules.
+
+In ``test_mode`` the pin drives both resets directly, so the logic leaves reset as soon as the pin rises and the
+ports follow from the next edge.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +427,7 @@ pin falls.
 
    * - Case
      - Outcome
-   * - ``rst_n`` alone, in mid-traffic (review R2)
+   * - ``rst_n`` alone, in mid-traffic (reviews R2 and R19)
      - ``ch_tready``, ``req_ready`` and ``rsp_valid`` are low until the reset ends. The pool becomes invalid, a
        partly received load is lost, and groups in flight and results waiting at the port are dropped without a
        response. The pool count and GROUPS return to 0. The APB registers, ERROR and the committed set are kept.

@@ -606,15 +606,19 @@ Clocks, resets and modes
      - ``clk`` and ``pclk`` 5 ns (200 MHz)
      - ``scan_en`` = 1, ``test_mode`` = 1
 
-Each domain has its own active-low reset, ``rst_n`` for ``clk`` and ``presetn`` for ``pclk``. It is asserted
-asynchronously and released through ``gre_reset_sync`` (two flops) in its domain. The flops of the two synchronizers
-are the only registers with an asynchronous reset, because ASAP7's scan flops have none. All other registers use the
-synchronized reset synchronously, or have no reset. With ``test_mode`` = 1 the synchronizers are bypassed, so the
-tester controls each reset from its pin.
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and ``presetn`` for ``pclk``. The pin is sampled
+by ``gre_reset_sync`` in its domain, a two-flop synchronizer followed by a third flop, so that the reset is both
+asserted and released on a clock edge. None of these flops has a clear, so every register of the block is a scan
+flop, and every register with a reset uses it synchronously. With ``test_mode`` = 1 the synchronizers are bypassed,
+so the tester controls each reset from its pin.
 
-``ch_tready``, ``req_ready``, ``rsp_valid`` and ``pready`` are each the AND of a register and their domain's
-synchronized reset. The synchronized reset falls asynchronously, so no port completes a transfer on the edge at
-which its logic is reset (review R2). What each reset does at the ports is given in the interface specification.
+The synchronizer gives two resets. The logic reset is the third flop. The port reset is the second flop, so it is
+asserted one cycle before the logic reset and released one cycle before it. ``ch_tready``, ``req_ready``,
+``rsp_valid`` and ``pready`` are registers that drive their pins directly. Each is cleared while the port reset is
+low, and takes its value for the first cycle after reset while only the logic reset is low (1 for ``ch_tready``
+and ``pready``, 0 for the other two). A port is therefore low at every edge at which its logic is reset, no transfer
+completes at such an edge, and no port moves between clock edges (review R19). What each reset does at the ports is
+given in the interface specification.
 
 The clock gates (``gre_clock_gate``, the kit ICG with ``scan_en`` as test enable) sit on each lane, on the gather
 and reciprocal, on the rate unit and on the ingest stages behind the port registers. A register with a synchronous

@@ -33,10 +33,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 912 "swapped $swapped flops for scan flops"
 
-# only the reset synchronizers, with their asynchronous clear, may stay plain
+# every flop is a scan flop, the reset synchronizers included
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [$master isSequential] && ![regexp {^(SDFH|DFFASRHQN|ICG)} [$master getName]]} {
+  if {![$master isBlock] && [$master isSequential] && ![regexp {^(SDFH|ICG)} [$master getName]]} {
     utl::error FLW 914 "[$inst getName] ([$master getName]) has no scan flop"
   }
 }

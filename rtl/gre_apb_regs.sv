@@ -1,6 +1,7 @@
 module gre_apb_regs (
   input  logic pclk,
   input  logic presetn,
+  input  logic port_presetn,
   input  logic psel,
   input  logic penable,
   input  logic pwrite,
@@ -38,7 +39,10 @@ module gre_apb_regs (
   logic first_commit;
 
   // no wait states
-  assign pready = presetn;
+  // pready rises at the last edge of the logic reset, so it is high in the first cycle after it
+  always_ff @(posedge pclk) begin
+    pready <= port_presetn;
+  end
 
   // decode
   assign address = {paddr[11:2], 2'b00};

@@ -1,6 +1,7 @@
 module gre_request (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,
   input  logic req_valid,
   output logic req_ready,
   input  logic [39:0] req_users,
@@ -45,7 +46,7 @@ module gre_request (
   logic [SLOT_WIDTH-1:0] in_flight;
   logic start_now;
 
-  assign req_ready = ready && rst_n;
+  assign req_ready = ready;
   assign accept = req_valid && ready;
   assign move = held_valid && (!group_valid || group_ready);
   assign held_valid_next = accept || (held_valid && !move);
@@ -99,10 +100,16 @@ module gre_request (
     if (!rst_n) begin
       slots_used <= '0;
       in_flight <= '0;
-      ready <= 1'b0;
     end else begin
       slots_used <= slots_used_next;
       in_flight <= ({SLOT_WIDTH{req_valid}} & flight_added) | ({SLOT_WIDTH{!req_valid}} & flight_kept);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      ready <= 1'b0;
+    end else begin
       ready <= ready_kept && !(req_valid && ready);
     end
   end

@@ -1,6 +1,7 @@
 module gre_response (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,
   input  logic result_valid,
   input  logic [127:0] result_data,
   output logic rsp_valid,
@@ -23,7 +24,7 @@ module gre_response (
   logic [QUEUE_DEPTH-1:0][127:0] queue;
 
   // the output register is the head of the queue
-  assign rsp_valid = head_valid && rst_n;
+  assign rsp_valid = head_valid;
   assign taken = head_valid && rsp_ready;
   assign head_free = !head_valid || taken;
   assign advance = head_free && queued != '0;
@@ -34,13 +35,19 @@ module gre_response (
   // response_taken follows the transfer by one cycle, so rsp_ready stays inside this module
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
       queued <= '0;
       response_taken <= 1'b0;
     end else begin
-      head_valid <= advance || direct || !head_free;
       queued <= queued - COUNT_WIDTH'(advance) + COUNT_WIDTH'(push);
       response_taken <= taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= advance || direct || !head_free;
     end
   end
 

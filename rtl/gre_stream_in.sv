@@ -1,6 +1,7 @@
 module gre_stream_in (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,
   input  logic scan_en,
   input  logic ch_tvalid,
   output logic ch_tready,
@@ -18,6 +19,8 @@ module gre_stream_in (
   localparam logic [8:0] LAST_BEAT = 9'd511;
 
   logic ready;
+  logic full;
+  logic full_next;
   logic beat_valid;
   logic beat_last;
   logic [127:0] beat_data;
@@ -28,7 +31,8 @@ module gre_stream_in (
   logic stage_clk;
 
   // port registers on the ungated clock
-  assign ch_tready = ready && rst_n;
+  assign ch_tready = ready;
+  assign full_next = !cs_released && (full || (ch_tvalid && ready && ch_tlast && next_is_final));
 
   // the beat in the port register is counted one cycle later, so look one beat ahead
   assign beat_is_final = beat_count == LAST_BEAT;
@@ -36,15 +40,22 @@ module gre_stream_in (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready <= 1'b1;
+      full <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
+      full <= full_next;
       beat_valid <= ch_tvalid && ready;
-      if (cs_released) begin
-        ready <= 1'b1;
-      end else if (ch_tvalid && ready && ch_tlast && next_is_final) begin
-        ready <= 1'b0;
-      end
+    end
+  end
+
+  // ready rises at the last edge of the logic reset, so it is high in the first cycle after it
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      ready <= 1'b0;
+    end else if (!rst_n) begin
+      ready <= 1'b1;
+    end else begin
+      ready <= !full_next;
     end
   end
 

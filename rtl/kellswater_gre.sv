@@ -35,20 +35,24 @@ module kellswater_gre
 
   // resets
   logic rst_n_sync;
+  logic rst_n_port;
   logic presetn_sync;
+  logic presetn_port;
 
   gre_reset_sync clk_reset (
     .clk(clk),
     .async_rst_n(rst_n),
     .test_mode(test_mode),
-    .sync_rst_n(rst_n_sync)
+    .sync_rst_n(rst_n_sync),
+    .port_rst_n(rst_n_port)
   );
 
   gre_reset_sync pclk_reset (
     .clk(pclk),
     .async_rst_n(presetn),
     .test_mode(test_mode),
-    .sync_rst_n(presetn_sync)
+    .sync_rst_n(presetn_sync),
+    .port_rst_n(presetn_port)
   );
 
   // channel stream and channel store
@@ -66,6 +70,7 @@ module kellswater_gre
   gre_stream_in stream_in (
     .clk(clk),
     .rst_n(rst_n_sync),
+    .port_rst_n(rst_n_port),
     .scan_en(scan_en),
     .ch_tvalid(ch_tvalid),
     .ch_tready(ch_tready),
@@ -223,6 +228,7 @@ module kellswater_gre
   gre_apb_regs apb_regs (
     .pclk(pclk),
     .presetn(presetn_sync),
+    .port_presetn(presetn_port),
     .psel(psel),
     .penable(penable),
     .pwrite(pwrite),
@@ -277,6 +283,7 @@ module kellswater_gre
   gre_request request (
     .clk(clk),
     .rst_n(rst_n_sync),
+    .port_rst_n(rst_n_port),
     .req_valid(req_valid),
     .req_ready(req_ready),
     .req_users(req_users),
@@ -509,6 +516,7 @@ module kellswater_gre
   gre_response response (
     .clk(clk),
     .rst_n(rst_n_sync),
+    .port_rst_n(rst_n_port),
     .result_valid(result_valid),
     .result_data(result_data),
     .rsp_valid(rsp_valid),

@@ -64,13 +64,13 @@ reason = "the flow swaps every flop for a scan flop after the floorplan and stit
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives the synchronous resets of each domain from its pin while the clocks are stopped"
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the port and logic resets of each domain from its pin while the clocks are stopped"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through the reset synchronizer of their domain"
+reason = "asynchronous reset pins, each sampled by the two-flop reset synchronizer of its domain, which has no clear, so that both the assertion and the release reach the logic on a clock edge"
 
 [[crossing]]
 scheme = "synchroniser"

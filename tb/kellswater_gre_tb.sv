@@ -15,6 +15,14 @@ module kellswater_gre_tb;
   localparam int DRIVE_PS = 100;
   localparam real APB_DRIVE_NS = 1.0;
 
+  // ports change only this soon after a rising edge of their own clock
+  localparam int PORT_WINDOW_PS = 50;
+
+  // a domain's ports still take transfers at the first three rising edges after its reset pin falls,
+  // and its logic is reset from the fourth edge until the third edge after the pin rises.
+  localparam int RESET_PORT_EDGES = 3;
+  localparam int RESET_END_EDGES = 3;
+
   // a request offered within this many cycles of a completed load may see either pool
   localparam int SETTLE_CYCLES = 8;
 
@@ -255,6 +263,10 @@ module kellswater_gre_tb;
   bit checks_on = 1'b0;
   int clk_resets = 0;
 
+  // set at the edges at which the bench takes the logic of a domain to be in reset
+  bit clk_logic_reset = 1'b1;
+  bit pclk_logic_reset = 1'b1;
+
   // scoreboard
   typedef struct {
     logic [127:0] data;
@@ -436,8 +448,11 @@ module kellswater_gre_tb;
         fail($sformatf("unknown on ch_tready %b req_ready %b rsp_valid %b", ch_tready, req_ready, rsp_valid));
       end
       if (rsp_valid && $isunknown(rsp_data)) fail($sformatf("unknown bits in rsp_data %032h", rsp_data));
-      if (!rst_n && (ch_tready || req_ready || rsp_valid)) begin
-        fail($sformatf("ch_tready %b req_ready %b rsp_valid %b while rst_n is asserted", ch_tready, req_ready, rsp_valid));
+      if (clk_logic_reset && ((ch_tvalid && ch_tready) || (req_valid && req_ready) || (rsp_valid && rsp_ready))) begin
+        fail($sformatf("a transfer completes while the clk logic is in reset: ch_tvalid/ready %b%b req_valid/ready %b%b rsp_valid/ready %b%b",
+                       ch_tvalid, ch_tready, req_valid, req_ready, rsp_valid, rsp_ready));
+      end else if (clk_logic_reset && (ch_tready || req_ready || rsp_valid)) begin
+        fail($sformatf("ch_tready %b req_ready %b rsp_valid %b while the clk logic is in reset", ch_tready, req_ready, rsp_valid));
       end
 
       if (ch_tready && cycle > last_good_beat && cycle <= ch_hold_until) begin
@@ -471,8 +486,31 @@ module kellswater_gre_tb;
     end
   end
 
-  // rst_n drops every group in flight and the pool
+  // port changes away from the clock edges
+  realtime clk_edge_ns = 0.0;
+  realtime pclk_edge_ns = 0.0;
+
+  always @(posedge clk) clk_edge_ns = $realtime;
+  always @(posedge pclk) pclk_edge_ns = $realtime;
+
+  function automatic void port_moved(input string name, input realtime edge_ns);
+    realtime late_ps;
+    late_ps = ($realtime - edge_ns) * 1000.0;
+    if (checks_on && late_ps > PORT_WINDOW_PS) begin
+      fail($sformatf("%s changed %0.0f ps after the last rising edge of its clock", name, late_ps));
+    end
+  endfunction
+
+  always @(ch_tready) port_moved("ch_tready", clk_edge_ns);
+  always @(req_ready) port_moved("req_ready", clk_edge_ns);
+  always @(rsp_valid) port_moved("rsp_valid", clk_edge_ns);
+  always @(pready) port_moved("pready", pclk_edge_ns);
+
+  // rst_n drops every group in flight and the pool, and the transfers of the edges before it
   always @(negedge rst_n) begin
+    repeat (RESET_PORT_EDGES) @(posedge clk);
+    #(0.05);
+    clk_logic_reset = 1'b1;
     clk_resets++;
     if (checks_on) begin
       in_flight.delete();
@@ -491,8 +529,21 @@ module kellswater_gre_tb;
     end
   end
 
-  // presetn returns both register copies to the defaults and commits them when it ends
+  // test_mode ends each reset at once
+  always @(posedge rst_n) begin
+    if (!test_mode) begin
+      repeat (RESET_END_EDGES) @(posedge clk);
+      #(0.05);
+    end
+    clk_logic_reset = 1'b0;
+  end
+
+  // presetn returns both register copies to the defaults and commits them when it ends.
+  // an access that ends at one of the edges before the reset updates the bench copy a little after that edge.
   always @(negedge presetn) begin
+    repeat (RESET_PORT_EDGES) @(posedge pclk);
+    #(APB_DRIVE_NS + 1.0);
+    pclk_logic_reset = 1'b1;
     if (checks_on) begin
       staging_lambda = LAMBDA_DEFAULT;
       staging_sigma2 = SIGMA2_DEFAULT;
@@ -509,13 +560,22 @@ module kellswater_gre_tb;
       use_known = 1'b0;
       transfer_pending = 1'b1;
     end
+    if (!test_mode) begin
+      repeat (RESET_END_EDGES) @(posedge pclk);
+      #(APB_DRIVE_NS + 1.0);
+    end
+    pclk_logic_reset = 1'b0;
   end
 
   // pclk domain monitor
   always @(posedge pclk) begin
     if (checks_on) begin
       if ($isunknown({pready, pslverr})) fail($sformatf("unknown on pready %b pslverr %b", pready, pslverr));
-      if (!presetn && pready) fail("pready high while presetn is asserted");
+      if (pclk_logic_reset && psel && penable && pready) begin
+        fail("an APB transfer completes while the pclk logic is in reset");
+      end else if (pclk_logic_reset && pready) begin
+        fail("pready high while the pclk logic is in reset");
+      end
       if (psel && penable && pready && !pwrite && $isunknown(prdata)) begin
         fail($sformatf("unknown bits in prdata %08h reading 0x%03h", prdata, paddr));
       end
@@ -556,13 +616,13 @@ module kellswater_gre_tb;
     penable = 1'b1;
     forever begin
       @(posedge pclk);
-      if (!presetn) begin
-        aborted = 1'b1;
-        break;
-      end
       if (pready) begin
         read_data = prdata;
         error = pslverr;
+        break;
+      end
+      if (!presetn) begin
+        aborted = 1'b1;
         break;
       end
       waits++;
@@ -970,10 +1030,10 @@ module kellswater_gre_tb;
       begin
         while (!(in_flight.size() >= 2 && load_beat >= 16)) @(posedge clk);
 
-        // assert rst_n 0.4 ns before an edge at which a beat and a request would both be taken
+        // assert rst_n 200 ps before an edge at which a beat and a request are both taken
         forever begin
           @(posedge clk);
-          #(clk_period_ns - 0.45);
+          #(clk_period_ns - 0.25);
           if (ch_tvalid && ch_tready && req_valid && req_ready) break;
           if (load_beat > LOAD_BEATS - 32) stop("no cycle with both transfers offered and ready during the load");
         end
@@ -1024,12 +1084,19 @@ module kellswater_gre_tb;
           apb_transfer(1'b1, REG_COMMIT, 32'h1, unused, error, cut);
           begin
             do @(posedge pclk); while (!(psel && !penable));
-            #(PCLK_PERIOD_NS - 2.7);
+            #(PCLK_PERIOD_NS - 0.2);
             $display("presetn asserted at %0.3f ns in the access phase of a COMMIT write", $realtime);
             presetn = 1'b0;
           end
         join
-        if (!cut) fail("the COMMIT write completed although presetn was asserted in its access phase");
+
+        // the write ends at the first edge after presetn falls, so it commits before the reset acts
+        if (cut || error) fail($sformatf("the COMMIT write ending 200 ps after presetn fell was cut (%b) or failed (%b)", cut, error));
+        committed_lambda = staging_lambda;
+        committed_sigma2 = staging_sigma2;
+        committed_power = staging_power;
+        use_known = 1'b0;
+        transfer_pending = 1'b1;
         repeat (3) @(posedge pclk);
         #(2.9);
         presetn = 1'b1;
@@ -1112,14 +1179,14 @@ module kellswater_gre_tb;
       begin
         while (!(in_flight.size() >= 4 && load_beat >= 16)) @(posedge clk);
         @(posedge pclk);
-        #(3.3);
+        #(PCLK_PERIOD_NS - 0.6);
         $display("presetn pulse at %0.3f ns with %0d groups in flight", $realtime, in_flight.size());
         apb_reset_pulse(2);
 
         // rst_n while the defaults are crossing
         @(posedge pclk);
         @(posedge clk);
-        #(clk_period_ns - 0.4);
+        #(clk_period_ns - 0.6);
         $display("rst_n pulse at %0.3f ns", $realtime);
         clk_reset_pulse(5);
       end
