@@ -48,6 +48,33 @@ signoff-lock:
 signoff-early:
 	signoff run signoff/kellswater_gre.toml --early $(PLACED) --out build/flow/signoff_early
 
+# the whole sign-off of the routed design, then the project's own checks on it
+# Every check runs, and the target fails at the end if any one of them failed.
+FINAL = $(RESULTS)/6_final.odb
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff signoff-run own-checks clock-report
+clock-report:
+	rm -f $(LOGS)/6_clock_report.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clock_final.tcl RUN_LOG_NAME_STEM=6_clock_report
+	grep -q "^clock report: PASS" $(LOGS)/6_clock_report.log
+
+signoff: finish
+	$(MAKE) signoff-run own-checks
+
+signoff-run:
+	signoff run signoff/kellswater_gre.toml -j $(SIGNOFF_CORES) --out build/signoff/full --record
+
+own-checks:
+	@status=0; \
+	tests/scan/run.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt || status=1; \
+	tests/xprop/run.sh || status=1; \
+	scripts/slvt_share $(FINAL) || status=1; \
+	scripts/check_floorplan $(FINAL) || status=1; \
+	$(MAKE) clock-report || status=1; \
+	scripts/accumulator_exceptions $(FINAL) || status=1; \
+	exit $$status
+
 # continuous integration: model tests, the four-state reset run, the bench with its mutants and coverage,
 # and the flow through global placement with its report checks. Global placement leaves repair buffers
 # unlegalized, some of them over the notch, so the placement checks read the legalized database.

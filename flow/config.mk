@@ -1,4 +1,4 @@
-PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
 
 # design
 export PLATFORM = asap7
@@ -59,8 +59,17 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_detail_place.tcl
 
 # clock tree
+# clk enters at the south edge; the hooks stitch the scan chains, take the macro clock pins off the
+# tree while it is built, and hang them on its leaves after. BUFx12 drives the trunks.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+
+# routing
+# clock wires on M5 to M7, with the tree's double-spaced rule on its root nets
+export MIN_CLK_ROUTING_LAYER = M5
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
