@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
     clk { lappend clk_flops [list $inst $x $y] }
     pclk { lappend pclk_flops [list $inst $x $y] }
     default {
-      utl::error FLW 922 "scan flop [$inst getName] is clocked from '$clock', not from clk or pclk"
+      utl::error FLW 922 "scan flop [$inst getName] traces its clock to neither clk nor pclk"
     }
   }
 }
@@ -120,6 +120,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   if {$last < 0} {
     utl::error FLW 924 "chain $chain holds only synchronizer first stages"
+  }
+  if {$last < [llength $flops] - 1} {
+    utl::info FLW 931 "chain $chain: [[lindex $flops $last 0] getName] moved to the end,\
+      after [[lindex $flops end 0] getName]"
   }
   set chain_flops($chain) [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 }
