@@ -59,10 +59,12 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_detail_place.tcl
 
 # clock tree
-# clk enters at the south edge; the hooks stitch the scan chains, take the macro clock pins off the
-# tree while it is built, and hang them on its leaves after. BUFx12 drives the trunks.
+# clk enters at the south edge. The hooks stitch the scan chains, take the macro clock pins off the
+# tree while it is built and hang them on its leaves after. Clusters of at most 12 sinks within 30 um
+# keep the registers on port paths within 25 ps of the mean arrival (runs/cts_1.rst).
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
