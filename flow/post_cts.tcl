@@ -82,3 +82,8 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_tree $::env(REPORTS_DIR)/4_clock_tree_repaired.rpt
+
+# port registers onto leaves near the mean arrival, after the repair, so that no cell moves
+source $::env(PROJECT_DIR)/flow/balance_port_registers.tcl
+estimate_parasitics -placement
+report_clock_tree $::env(REPORTS_DIR)/4_clock_tree_balanced.rpt

@@ -6,6 +6,7 @@ source $::env(FLOW_SDC)
 if {[info exists ::env(REPORT_PARASITICS)] && $::env(REPORT_PARASITICS) eq "global_routing"} {
   estimate_parasitics -global_routing
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
