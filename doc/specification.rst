@@ -551,7 +551,8 @@ Cycle budget
 
 The latency limit of 300 cycles applies to an uncontended request, which is accepted with no group in flight and no
 build pending or running. It is counted from the accepting edge to the first cycle of ``rsp_valid``. The worst
-uncontended group has eight users of one parity, so that all 36 Gram reads fall on one macro.
+uncontended group has eight users of one parity, so that all 36 Gram reads fall on one macro. The table gives its
+steps as they are simulated.
 
 .. list-table::
    :header-rows: 1
@@ -563,33 +564,40 @@ uncontended group has eight users of one parity, so that all 36 Gram reads fall 
    * - request register and admission
      - 2
      -
-   * - gather, 36 reads, worst case on one Gram macro
-     - 36
-     - diagonals first
-   * - read data register, group shift after the last diagonal
-     - 5
-     - off-diagonal entries wait for t
-   * - reciprocals, 12 cycles after the last ``a_i``
+   * - gather, 36 reads on one Gram macro
+     - 41
+     - diagonals first, then the off-diagonal reads wait 4 cycles for t and 1 for a bank
+   * - last A writes and context handover
+     - 9
+     - (i, i + 4) entries, two bank writes each
+   * - reciprocals, 18 cycles after the last ``a_i``
      - 0
      - overlapped with the off-diagonal reads
    * - X step, 56 products
      - 16
      -
-   * - W step, 512 products, 8 row fetches and pipeline gaps
-     - 144
-     -
+   * - W step, 512 products, 8 row fetches and the 9-cycle gap after X
+     - 145
+     - 9 + 8 x 17
    * - Z step, 64 products, and lane drain to the last Z entry
      - 24
      -
    * - rate unit after the last Z entry
-     - 30 to 40
-     - 40 is the unit's allowance
+     - 43
+     - the same for every group
    * - result to the west edge
-     - 3
-     -
+     - 1
+     - the head of the result queue is the output register
    * - request to result
-     - 260 to 270
+     - 281
      - limit 300 (review R17)
+
+The gather ends with the two pairs of (i, i + 4) entries, whose ``A_ij`` and ``A_ji`` fall in one bank. With all
+reads on one macro each read brings one entry, so each of these entries takes two bank writes in turn and the reads
+wait for them. The last ``A`` entry reaches its bank 6 cycles after the last read. The context is offered 2 cycles
+later, and the X step starts in the cycle after it is taken. A group of mixed parity
+reads both macros and its gather ends up to 3 cycles sooner, so the mixed groups of the workload take 266 to 278
+cycles.
 
 The lanes are busy about 176 cycles a group (X, W and Z steps). The gather and the rate unit overlap the groups on
 either side, so in a sustained stream one result leaves every 176 to 185 cycles, against the limit of 800/LANES =
@@ -598,8 +606,9 @@ either side, so in a sustained stream one result leaves every 176 to 185 cycles,
 
 A Gram build takes 9,216 cycles at four lanes and waits for the groups in flight, at most four, which can take about
 800 cycles. Requests wait for the build, so a request that meets a load is not uncontended (review R9). The
-sustained workload scores the 64 groups of ``tests/cases/workload`` on one pool, and ``group_cycles`` is measured
-over those groups.
+case ``tests/cases/workload`` holds 64 groups for the sustained workload and then two groups of each parity. All 68
+are first sent one at a time, which gives ``latency_cycles``, and the 64 are then sent back to back on the same
+pool, which gives ``group_cycles``.
 
 
 Clocks, resets and modes
@@ -863,9 +872,9 @@ What is measured where
    * - Figure
      - Source
    * - ``FIGURE lanes``, ``FIGURE group_cycles``, ``FIGURE latency_cycles``
-     - the testbench run ``test=workload``. group_cycles is the mean result spacing over the workload's groups, and
-       latency_cycles the largest request-to-result time of an uncontended request, which includes a group of
-       one parity.
+     - the testbench run ``test=workload``. group_cycles is the mean result spacing over the 64 sustained groups,
+       and latency_cycles the largest request-to-result time of an uncontended request. The run fails unless
+       groups of both parities are among those timed.
    * - build time
      - the testbench run ``test=reload``, from the last beat of a load to ``req_ready``
    * - SLVT share

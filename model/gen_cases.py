@@ -51,11 +51,16 @@ def case_typical():
     return channel, (sigma2, sigma2, 0x0100), list(zip(tags, groups))
 
 
+def one_parity_groups(rng, count):
+    return [rng.sample(range(parity, gre.USERS, 2), gre.GROUP_USERS) for parity in (0, 1) for _ in range(count)]
+
+
 def case_workload():
+    # the sustained groups come first, then groups of one parity, which put all 36 Gram reads on one macro
     rng = random.Random(202)
     channel = gaussian_pool(rng, 2 ** 11, 20.0)
     sigma2 = mean_diagonal(channel) // 64
-    groups = random_groups(rng, 64)
+    groups = random_groups(rng, 64) + one_parity_groups(rng, 2)
     return channel, (sigma2, sigma2, 0x0100), list(enumerate(groups))
 
 
@@ -286,7 +291,7 @@ CASES = {
 
 SUMMARIES = {
     "typical": "Gaussian pool, rms 2^11 a component, 20 dB power spread, random groups of distinct users",
-    "workload": "another such pool, tags 0 to 63, for the sustained workload",
+    "workload": "another such pool, 64 groups for the sustained workload, then four groups of one parity",
     "second": "a third pool with a 12 dB spread, lambda half of sigma2 and power 2.0, for reload runs",
     "orthogonal": "users on distinct 64-point DFT beams with small noise, so the exponent of X is clamped at 18",
     "degenerate": "full-scale user 0 (pool exponent 24), all-zero user 5, identical users 10 and 11, "

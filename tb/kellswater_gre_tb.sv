@@ -4,9 +4,10 @@ module kellswater_gre_tb;
 
   localparam string CASE_ROOT = "tests/cases";
   localparam int MAX_CASES = 5;
-  localparam int MAX_REQUESTS = 64;
+  localparam int MAX_REQUESTS = 72;
   localparam int LAYERS = 8;
   localparam int MAX_ERRORS = 5;
+  localparam int SUSTAINED_GROUPS = 64;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam real PCLK_PHASE_NS = 3.7183;
   localparam real WATCHDOG_NS = 250000.0;
@@ -299,6 +300,7 @@ module kellswater_gre_tb;
   bit rsp_waiting = 1'b0;
   logic [127:0] rsp_held = '0;
   longint latency_max = 0;
+  int uncontended_parity [2] = '{0, 0};
   longint take_cycles [$];
 
   function automatic int pools_loaded();
@@ -326,6 +328,16 @@ module kellswater_gre_tb;
       rotated[RSP_RATE_WIDTH*k +: RSP_RATE_WIDTH] = word[RSP_RATE_WIDTH*((k + rotation) % LAYERS) +: RSP_RATE_WIDTH];
     end
     return rotated;
+  endfunction
+
+  // 0 when all eight users are even, 1 when all are odd, -1 otherwise
+  function automatic int group_parity(input logic [39:0] users);
+    int even;
+    even = 0;
+    for (int a = 0; a < GROUP_USERS; a++) even += users[5*a] ? 0 : 1;
+    if (even == GROUP_USERS) return 0;
+    if (even == 0) return 1;
+    return -1;
   endfunction
 
   function automatic string describe(input logic [127:0] expected, input logic [127:0] seen);
@@ -400,6 +412,9 @@ module kellswater_gre_tb;
     take_cycles.push_back(cycle);
     if (group.uncontended && head_first_cycle - group.accept_cycle > latency_max) begin
       latency_max = head_first_cycle - group.accept_cycle;
+    end
+    if (group.uncontended && group_parity(case_request[group.slot][group.index][39:0]) >= 0) begin
+      uncontended_parity[group_parity(case_request[group.slot][group.index][39:0])]++;
     end
     where = $sformatf("result of %s request %0d%s (tag %02h, pool %0d)", case_name[group.slot], group.index,
                       group.rotation == 0 ? "" : $sformatf(" rotated by %0d", group.rotation),
@@ -972,14 +987,21 @@ module kellswater_gre_tb;
     if (aborted) stop("requests cut by rst_n");
     drain();
 
+    // latency_cycles must cover the longest gather, that of a group whose users are all even or all odd
+    if (uncontended_parity[0] == 0 || uncontended_parity[1] == 0) begin
+      fail($sformatf("%0d all-even and %0d all-odd groups were timed uncontended, latency_cycles needs both",
+                     uncontended_parity[0], uncontended_parity[1]));
+    end
+
+    // the groups of one parity are left out of the sustained stream
     take_cycles.delete();
-    send(0, 0, count);
+    send(0, 0, SUSTAINED_GROUPS);
     drain();
-    group_cycles = (take_cycles[count-1] - take_cycles[0] + count - 2) / (count - 1);
+    group_cycles = (take_cycles[SUSTAINED_GROUPS-1] - take_cycles[0] + SUSTAINED_GROUPS - 2) / (SUSTAINED_GROUPS - 1);
 
     apb_read(REG_STATUS, status);
     lanes = int'(status[15:8]);
-    expect_groups(2 * count);
+    expect_groups(count + SUSTAINED_GROUPS);
 
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE latency_cycles %0d", latency_max);
