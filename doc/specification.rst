@@ -891,3 +891,13 @@ What is measured where
      - the four-state reset simulation (``tests/xprop``, Icarus), in which no control output is unknown after reset
 
 Figures that rest on the typical-only macro views are estimates.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit dd74c83, the first to hold the group shift (review R19) and the reset rework (review
+R20). The routed run ``route-1`` and the sign-off run of its database are made from it. From here an RTL change
+needs a reason from a report, a review finding or a failing test, and the reason is recorded with the change in
+the commit message and in the review log or the run record that called for it. The bench, the model, the
+constraints and the flow may still change.
