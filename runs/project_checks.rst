@@ -14,6 +14,10 @@ Check                          Bad input                                   Good 
 ``scripts/check_floorplan``    floorplan with bank 1 turned to R180        exit 0   exit 1
 ``scripts/flow_reports``       supply report saying VSS is open, and an    exit 0   exit 1
                                illegal macro in the setup report
+``flow/report_clock.tcl``      the tree of run cts-0, and that of cts-1    PASS     FAIL
+                               before its port registers were moved
+``tests/scan/run.sh``          netlist with one SI tied low, and a chain   PASS     FAIL
+                               list with a flop on the wrong chain
 =============================  ==========================================  =======  =======
 
 SLVT share
@@ -80,3 +84,20 @@ report back and two items damaged:
    FAIL supply VSS: unconnected (PSM-0069 Check connectivity failed on VSS)
 
 The scan chains are not stitched yet, so ``check_floorplan`` says so and judges no chain.
+
+Clock report
+------------
+
+The clock report marks a clock and corner FAIL when a register on a port path arrives further from the mean
+than the smaller of 5% of the period and 30 ps. On the tree of run cts-0 and on that of cts-1 before the port
+registers were moved (runs/cts_1.rst) it failed, and ``make clock-report`` exits non-zero on such a report::
+
+   clk    slow    12854    373.8    418.2    476.6    102.9    704     -2.5     41.6     30.0   FAIL
+   clk    slow    12856    359.3    389.6    460.7    101.4    704    -10.5     30.0     30.0   FAIL
+
+After the move it passed with 28.1 ps.
+
+Scan shift simulation
+---------------------
+
+The shift simulation and the test that breaks a chain on purpose are recorded in runs/scan_shift.rst.
