@@ -1,5 +1,7 @@
 include = "signoff/kellswater_gre.limits.toml"
 design = "design.json"
+# a flat block of about 140,000 cells: every tool gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/kellswater_gre/base/1_2_yosys.v"
