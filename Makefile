@@ -53,7 +53,10 @@ signoff-early:
 FINAL = $(RESULTS)/6_final.odb
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff signoff-run own-checks clock-report
+.PHONY: signoff signoff-run own-checks clock-report final-paths
+final-paths:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_final_paths.tcl RUN_LOG_NAME_STEM=6_final_paths
+
 clock-report:
 	rm -f $(LOGS)/6_clock_report.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clock_final.tcl RUN_LOG_NAME_STEM=6_clock_report
