@@ -608,7 +608,8 @@ A Gram build takes 9,216 cycles at four lanes and waits for the groups in flight
 800 cycles. Requests wait for the build, so a request that meets a load is not uncontended (review R9). The
 case ``tests/cases/workload`` holds 64 groups for the sustained workload and then two groups of each parity. All 68
 are first sent one at a time, which gives ``latency_cycles``, and the 64 are then sent back to back on the same
-pool, which gives ``group_cycles``.
+pool, which gives ``group_cycles``. The testbench fails if any of the four one-parity groups takes other than 281
+cycles from request to result.
 
 
 Clocks, resets and modes

@@ -8,6 +8,10 @@ module kellswater_gre_tb;
   localparam int LAYERS = 8;
   localparam int MAX_ERRORS = 5;
   localparam int SUSTAINED_GROUPS = 64;
+
+  // cycle budget of an uncontended one-parity group at four lanes, held exactly because the timing is deterministic
+  localparam int ONE_PARITY_LATENCY = 281;
+
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam real PCLK_PHASE_NS = 3.7183;
   localparam real WATCHDOG_NS = 250000.0;
@@ -301,6 +305,7 @@ module kellswater_gre_tb;
   logic [127:0] rsp_held = '0;
   longint latency_max = 0;
   int uncontended_parity [2] = '{0, 0};
+  bit budget_checked = 1'b0;
   longint take_cycles [$];
 
   function automatic int pools_loaded();
@@ -419,6 +424,11 @@ module kellswater_gre_tb;
     where = $sformatf("result of %s request %0d%s (tag %02h, pool %0d)", case_name[group.slot], group.index,
                       group.rotation == 0 ? "" : $sformatf(" rotated by %0d", group.rotation),
                       group.data[RSP_TAG_LSB +: 8], group.data[RSP_POOL_LSB +: 2]);
+    if (budget_checked && group.uncontended && group_parity(case_request[group.slot][group.index][39:0]) >= 0
+        && head_first_cycle - group.accept_cycle != ONE_PARITY_LATENCY) begin
+      fail($sformatf("%s: %0d cycles from request to result with all users of one parity, the cycle budget is %0d",
+                     where, head_first_cycle - group.accept_cycle, ONE_PARITY_LATENCY));
+    end
     if (group.exact) begin
       if (rsp_data !== group.data) begin
         for (int later = 0; later < in_flight.size(); later++) begin
@@ -983,9 +993,11 @@ module kellswater_gre_tb;
     build_cycles = cycle - last_good_beat;
     wait_pool(1);
 
+    budget_checked = 1'b1;
     send_requests(0, 0, count, 0, 1'b1, aborted);
     if (aborted) stop("requests cut by rst_n");
     drain();
+    budget_checked = 1'b0;
 
     // latency_cycles must cover the longest gather, that of a group whose users are all even or all odd
     if (uncontended_parity[0] == 0 || uncontended_parity[1] == 0) begin
