@@ -43,11 +43,13 @@ set_input_delay {*}$clk_edge -min 0 $request_inputs
 set_output_delay {*}$clk_edge -max 550 $result_outputs
 set_output_delay {*}$clk_edge -min 0 $result_outputs
 
-# scan ports, clk
-set_input_delay {*}$clk_edge -max 300 [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_edge -max 300 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[*]}]
+# scan ports of chains 0 to 6, clk
+set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$clk_edge -max 300 $clk_scan_inputs
+set_input_delay {*}$clk_edge -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_edge -max 300 $clk_scan_outputs
+set_output_delay {*}$clk_edge -min 0 $clk_scan_outputs
 
 # apb, pclk
 set pclk_edge [at_mean_arrival pclk]
@@ -57,6 +59,12 @@ set_input_delay {*}$pclk_edge -max 5000 $apb_inputs
 set_input_delay {*}$pclk_edge -min 0 $apb_inputs
 set_output_delay {*}$pclk_edge -max 5000 $apb_outputs
 set_output_delay {*}$pclk_edge -min 0 $apb_outputs
+
+# scan ports of chain 7, whose flops are all on pclk
+set_input_delay {*}$pclk_edge -max 300 [get_ports {scan_in[7]}]
+set_input_delay {*}$pclk_edge -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$pclk_edge -max 300 [get_ports {scan_out[7]}]
+set_output_delay {*}$pclk_edge -min 0 [get_ports {scan_out[7]}]
 
 # resets
 # rst_n and presetn are asynchronous and reach only the D pin of the first stage of their reset

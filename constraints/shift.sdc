@@ -27,13 +27,15 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# scan ports, clk
+# scan ports of chains 0 to 6, clk
 # the tester and the scan routing of the chip take up to a fifth of the shift period on either side
 set clk_edge [at_mean_arrival clk]
-set_input_delay {*}$clk_edge -max 1000 [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_edge -max 1000 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[*]}]
+set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$clk_edge -max 1000 $clk_scan_inputs
+set_input_delay {*}$clk_edge -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_edge -max 1000 $clk_scan_outputs
+set_output_delay {*}$clk_edge -min 0 $clk_scan_outputs
 
 # functional ports, clk
 set clk_inputs [get_ports {ch_tvalid ch_tdata[*] ch_tlast req_valid req_users[*] req_tag[*] rsp_ready}]
@@ -51,6 +53,12 @@ set_input_delay {*}$pclk_edge -max 1000 $apb_inputs
 set_input_delay {*}$pclk_edge -min 0 $apb_inputs
 set_output_delay {*}$pclk_edge -max 1000 $apb_outputs
 set_output_delay {*}$pclk_edge -min 0 $apb_outputs
+
+# scan ports of chain 7, whose flops are all on pclk
+set_input_delay {*}$pclk_edge -max 1000 [get_ports {scan_in[7]}]
+set_input_delay {*}$pclk_edge -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$pclk_edge -max 1000 [get_ports {scan_out[7]}]
+set_output_delay {*}$pclk_edge -min 0 [get_ports {scan_out[7]}]
 
 # resets
 # With the synchronizers bypassed, rst_n and presetn drive the port and logic resets of their whole

@@ -6,3 +6,6 @@ place-td0,placement resizing,,,,-0.796,-166.03,,,,,,,placement.rst
 place-fix,detailed placement,116654,15779,55.5,-0.006,-0.03,,,,18.2,61,2.4,placement.rst
 place-2,detailed placement with setup repair,130042,16661,57.8,-0.182,-48.77,-0.011,1.057 (RUDY),,16.4,64,2.6,place_2.rst
 place-3,detailed placement with setup repair,116566,15771,55.5,-0.003,-0.010,-0.011,1.055 (RUDY),,18.2,43,2.5,place_3.rst
+cts-0,clock tree with repair (earlier reset netlist),,,,,,,,,,18,2.8,cts_1.rst
+cts-1,clock tree with repair and port-register move,,,,-0.0001,-0.0001,-0.0007,,,,28,2.7,cts_1.rst
+route-1,routed and extracted (flow's own timing),132065,17245,59.8,-0.0129,-0.0129,0.0038,0,0,15.6,283,41.4,route_1.rst

@@ -63,12 +63,6 @@ stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after placement; the RTL ties scan_out low"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives the port and logic resets of each domain from its pin while the clocks are stopped"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
@@ -96,3 +90,8 @@ reason = "the status snapshot is held in clk while the status request is up and 
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "the APB registers are 32-bit words at word-aligned addresses, so the two low address bits are not decoded"

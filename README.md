@@ -8,42 +8,73 @@ pool's 32x32 Gram matrix on four complex MAC lanes, and evaluates each group wit
 series in place of the inverse. It is delivered as the ASAP7 hard macro `kellswater_gre` at 983.04 MHz, and
 the SoC places four of them, one for each 100 MHz carrier.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture is the placed database of run `place-fix` (runs/placement.rst, earlier grid pitch): the L outline with the channel
+The picture is the routed database of run `route-1` (runs/route_1.rst): the L outline with the channel
 estimator's notch at the northeast, the channel store against the north edge of the northwest arm, the working
 banks along the south edge of the elbow and the Gram store in the southeast arm.
 
-## Targets and results
+## Status
 
-Figures come from the runs named in the last column, made on the RTL of commit 2252bfa (place-fix) or f4ec13b, which has the same logic (place-3). The design is **not
-signed off**: it has been placed but not yet given a clock tree or routed, so most sign-off checks have not run,
-and each of them stands in signoff/pending.
+The RTL is frozen at commit dd74c83 (specification, section RTL freeze). Run `route-1` took it from synthesis to
+GDS, and the whole sign-off ran on that database in both modes. The design is **not signed off**: the run ended SIGNOFF FAIL. Its misses are one setup endpoint (-12.9 ps), signal slew at 71 pins, clock slew at 45 pins, six scan ports without a buffer and a register-level difference between the final netlist and the RTL, besides items of the configuration that were corrected after the run (listed below) and pending rows that the run found stale.
+Every item that fails stands in signoff/pending with its figure, and runs/signoff.csv holds the run's figures.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.017 ns | WNS -3.0 ps, TNS -0.010 ns on 8 lane endpoints after detailed placement (placement parasitics, no clock tree) | place-3 (runs/place_3.rst) |
+| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV), `func`, extracted | 1.017 ns | -12.9 ps on 1 of 27,296 endpoints (series to gather); every other setup check met | route-1, sign-off |
+| Hold, fast corner, both modes, extracted | met | met at both corners in both modes | route-1, sign-off |
 | Throughput, group_cycles x lanes | at most 800 | 180 x 4 = 720 | bench test=workload |
-| Latency of an uncontended request | at most 300 cycles | 273 cycles | bench test=workload |
+| Latency of an uncontended request | at most 300 cycles | 281 cycles, the groups of one parity (all others 266 to 278) | bench test=workload |
 | Gram build | (9,216 cycles planned) | 9,236 cycles | bench test=workload |
-| Cells | about 48,000 placed | 118,978 synthesized, 116,566 placed standard cells | place-3 |
-| Starting utilization of the L | 54% | 52.5% (outline sized at 53.6% from the first synthesis) | runs/floorplan.rst, place-fix |
-| SLVT share | at most 35% | 18.1% | scripts/slvt_share on place-fix |
-| Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 24 / 16 (listed miss) | signoff mutants |
-| Coverage (lines / branches) | 90% / 90% | 99.3% / 97.0% | signoff coverage |
-| Static IR drop per rail | 2% | estimate 1.16% VDD, 1.14% VSS (OpenROAD, slow corner, assumed activity); sign-off not run | place-3 |
-| Setup and hold, both modes, both corners, extracted | met | not yet run | |
-| DRC, LVS, antennas | clean | not yet run | |
+| Cells | about 48,000 placed | 124,615 synthesized; 132,065 standard cells routed, besides 5,494 taps and 147,323 fill cells | route-1 |
+| Starting utilization of the L | 54% | 54.6% (scripts/check_floorplan); 59.8% after routing | route-1 |
+| SLVT share | at most 35% | 15.6% | scripts/slvt_share on route-1 |
+| Port registers around the mean clock arrival | within 30 ps | 28.1 ps after the tree (SS); 21.1 ps (sign-off), clock skew 109 ps, insertion 343 ps at SS; clock slew missed at 45 pins (167 ps against 60) | cts-1, route-1 |
+| Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions on route-1 |
+| Scan shift through all 8 chains | passes | passes on the routed netlist (1,833 or 1,834 flops per `clk` chain, 312 on `pclk`) | tests/scan on route-1 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 / 16 | sign-off mutants |
+| Coverage (lines / branches) | 90% / 90% | 99.2% / 96.9% | sign-off coverage |
+| Static IR drop per rail | 2% | 0.93% (6.5 mV, sign-off, workload activity and the macro powers of the limits, 89 mW); the flow's own estimate read 5.56% on VDD at its default activity | route-1, sign-off |
+| DRC, LVS, antennas | clean | DRC clean on the 111 of 551 windows that the deck sampled, LVS and antennas clean; signal slew missed at 71 pins (390 ps against 320), 6 scan ports without a buffer | route-1, sign-off |
 
-The cell count is about 2.4 times the plan's estimate of 48,000 and above the locked ceiling of 96,000, although
+The cell count is about 2.6 times the plan's estimate of 48,000 and above the locked ceiling of 96,000, although
 within the 1.5 times that ceiling that sign-off holds the synthesized netlist to. The rate unit alone is about
 34,000 cells (eight entry squarers and three shared 16 x 44 multipliers, all in carry-save form), each lane
-about 11,000 and the Gram build about 12,000. No function was padded or cut. Only four lanes were taken through the flow. At three
-lanes a group takes 257 lane cycles against 267 and at two lanes 337 against 400 (simulated, not synthesized), and
-the rate unit, the Gram build and the stores, which do not shrink with the lanes, hold about half of the cells. The
-remaining mutants are listed in signoff/pending with the reason for each. The last RTL commit after the placed run
-rewrote one `always_comb` block of the series for Icarus without changing its logic.
+about 11,000 and the Gram build about 12,000. No function was padded or cut. Only four lanes were taken through the
+flow. At three lanes a group takes 257 lane cycles against 267 and at two lanes 337 against 400 (simulated, not
+synthesized), and the rate unit, the Gram build and the stores, which do not shrink with the lanes, hold about half
+of the cells.
+
+The design is flat, so there is no hierarchy to time flat: the sign-off run's timing is the block's whole timing.
+
+## Listed misses and weaknesses
+
+- Mutants: 25 of 30 of the sign-off draw are caught against 26 needed. Each survivor was studied and no input that
+  the specification allows shows it (signoff/pending gives the reason for each).
+- The model test that every flag occurs fails for OVF and is kept as an expected failure: since the group shift
+  of review R19, no case raises OVF, which remains a guard on the rounding of W and Z.
+- Review finding R18 (one exponent for D^-1 and Z costs strong users precision when a weak user sets it) stays
+  open, because the requirements fix one exponent per matrix.
+- The cell count is above the plan and the locked ceiling (above).
+- `make ci` takes about an hour on eight threads against an aim of 20 minutes, most of it in synthesis and
+  timing-driven global placement.
+- The stages of `route-1` ran at different thread counts (placement 6, clock tree and global route 8, detailed
+  route 12), and two steps of it were applied to the stage databases by hand with the scripts that the flow now
+  calls as hooks (runs/route_1.rst). A rebuild with `make signoff` runs the same scripts in the hooks, at eight
+  threads, and was not repeated here.
+- The sign-off comparison of the final netlist with the RTL finds 71 of 13,862 registers whose next state
+  differs (``reciprocal_unit.stage_divisor[1][*]`` and others), while equivalence of the final and the
+  synthesized netlist is proved. This is not yet studied.
+- The recorded run failed the unread-input item of ``structure`` (``paddr[1:0]``, which word addressing does not
+  decode) and the crossing at ``scan_out[7]``, which the SDC timed against ``clk`` although chain 7 is on ``pclk``.
+  The configuration now lists the two bits and the SDC times chain 7's scan ports against ``pclk``; `signoff run
+  --only crossings,structure` on the same database then passed both. The whole run was not repeated.
+- The surviving mutants 3, 15, 26 and 29 change states that no allowed input reaches: seven groups in flight
+  where four slots allow four, a bank half that is always written again before it is read, an alpha clamp that
+  λz stays far below, and a Z saturation that the arithmetic cannot raise.
+- The hold repair after the tree inserted 6,993 buffers, mostly on scan shift paths and macro inputs, and two of
+  them sit on the only setup miss. No ECO round has been run on the routed database.
 
 ## Tools
 
@@ -57,12 +88,13 @@ signoff/kellswater_gre.toml` signs the block off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make place` | synthesis, floorplan, power grid and placement in `build/flow` |
+| `make signoff` | the flow from a clean checkout to GDS in `build/flow`, then `signoff run signoff/kellswater_gre.toml` whole with `--record`, then the project's own checks: the scan shift simulation of the routed netlist, the four-state reset simulation, the SLVT share, the floorplan, utilization and scan targets, the clock report on the extracted design and the exception list at the lane accumulators |
+| `make place`, `make cts`, `make route`, `make finish` | the flow up to a stage |
 | `make check-floorplan`, `make slvt-share`, `make accumulator-exceptions` | the project's own checks on the placed database |
+| `tests/scan/run.sh NETLIST CHAINS` | the scan shift simulation through every chain |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the bit-exact model |
 
-`build/` holds every generated file and is not committed. `make ci` takes about an hour on eight threads, most of
-it in synthesis and timing-driven global placement, against an aim of 20 minutes.
+`build/` holds every generated file and is not committed.
 
 ## Layout of the repository
 
@@ -71,10 +103,10 @@ it in synthesis and timing-driven global placement, against an aim of 20 minutes
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the self-checking testbench and the macros' simulation models |
 | model/ | the bit-exact model, the floating-point reference and the case generator |
-| tests/ | generated test cases and the four-state reset simulation |
-| constraints/ | SDC by mode (func, shift) |
-| flow/ | ORFS configuration and the floorplan, macro, pin, power-grid, scan and placement scripts |
+| tests/ | generated test cases, the four-state reset simulation and the scan shift simulation |
+| constraints/ | SDC by mode (func, shift) and for the flow |
+| flow/ | ORFS configuration and the floorplan, macro, pin, power-grid, scan, clock-tree, routing and report scripts |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface specification, design review and integration notes |
-| runs/ | the run table and a record of each run that decided something |
+| runs/ | the run table, the sign-off figures and a record of each run that decided something |
