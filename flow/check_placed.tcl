@@ -38,4 +38,16 @@ foreach inst $macros {
   }
 }
 puts $report "macros checked: [llength $macros]"
+
+# rst_n and presetn have no input delay, so check_setup lists the first synchronizer stages that
+# they reach as unconstrained; the SDC bounds them by set_max_delay, whose paths are listed here
+foreach port {rst_n presetn} {
+  set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 10 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    puts $report "reset bound $port: no path"
+  }
+  foreach path $paths {
+    puts $report "reset bound $port: [get_full_name [$path pin]] slack [format %.1f [get_property $path slack]]"
+  }
+}
 close $report

@@ -14,6 +14,9 @@ Check                          Bad input                                   Good 
 ``scripts/check_floorplan``    floorplan with bank 1 turned to R180        exit 0   exit 1
 ``scripts/flow_reports``       supply report saying VSS is open, and an    exit 0   exit 1
                                illegal macro in the setup report
+``scripts/flow_reports``       setup report of route-1's placed database   exit 0   exit 1
+(reset bounds)                 with a third unconstrained endpoint added,
+                               and one with the presetn bound at -3.2 ps
 ``flow/report_clock.tcl``      the tree of run cts-0, and that of cts-1    PASS     FAIL
                                before its port registers were moved
 ``tests/scan/run.sh``          netlist with one SI tied low, and a chain   PASS     FAIL
