@@ -48,21 +48,39 @@ signoff-lock:
 signoff-early:
 	signoff run signoff/kellswater_gre.toml --early $(PLACED) --out build/flow/signoff_early
 
-# the whole sign-off of the routed design, then the project's own checks on it
+# ECO round on the routed design (flow/eco.tcl), as the variant eco: it reads the base variant's
+# final database and writes its own 6_1_fill.odb, from which the flow's final report and GDS run.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/kellswater_gre/eco
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/kellswater_gre/eco
+ECO_CORES ?= 8
+
+.PHONY: eco do-eco
+eco: finish
+	$(MAKE) do-eco
+do-eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# the whole sign-off of the ECO'd design, then the project's own checks on it
 # Every check runs, and the target fails at the end if any one of them failed.
-FINAL = $(RESULTS)/6_final.odb
+FINAL = $(ECO_RESULTS)/6_final.odb
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-run own-checks clock-report final-paths
 final-paths:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_final_paths.tcl RUN_LOG_NAME_STEM=6_final_paths
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/report_final_paths.tcl RUN_LOG_NAME_STEM=6_final_paths
 
 clock-report:
-	rm -f $(LOGS)/6_clock_report.log
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clock_final.tcl RUN_LOG_NAME_STEM=6_clock_report
-	grep -q "^clock report: PASS" $(LOGS)/6_clock_report.log
+	rm -f $(ECO_LOGS)/6_clock_report.log
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/report_clock_final.tcl RUN_LOG_NAME_STEM=6_clock_report
+	grep -q "^clock report: PASS" $(ECO_LOGS)/6_clock_report.log
 
-signoff: finish
+signoff: eco
 	$(MAKE) signoff-run own-checks
 
 signoff-run:
@@ -70,7 +88,7 @@ signoff-run:
 
 own-checks:
 	@status=0; \
-	tests/scan/run.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.txt || status=1; \
+	tests/scan/run.sh $(ECO_RESULTS)/6_final.v $(REPORTS)/scan_chains.txt || status=1; \
 	tests/xprop/run.sh || status=1; \
 	scripts/slvt_share $(FINAL) || status=1; \
 	scripts/check_floorplan $(FINAL) || status=1; \
