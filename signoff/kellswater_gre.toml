@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/kellswater_gre/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kellswater_gre/base/6_final.odb"
-gds = "build/flow/results/asap7/kellswater_gre/base/6_final.gds"
+odb = "build/flow/results/asap7/kellswater_gre/eco/6_final.odb"
+gds = "build/flow/results/asap7/kellswater_gre/eco/6_final.gds"
 
 # the kit ships no usable simulation model of these macros
 [[macro]]
