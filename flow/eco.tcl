@@ -7,8 +7,10 @@
 #   - nets above the slew limit get the fastest flavor of their driver.
 # A detailed routing of the whole block in ECO mode ran out of the machine's 47 GB (run eco-1), so
 # changes that need new cells or wires, such as the scan port buffers and the macro clock buffers,
-# are made in the flow before routing (flow/pre_cts.tcl, flow/post_cts.tcl). The result is written
-# as 6_1_fill.odb of this variant, from which the flow's own final report and GDS steps run.
+# are made in the flow before routing (flow/pre_cts.tcl, flow/post_cts.tcl).
+# This script chooses the swaps and writes them to eco_swaps.txt; flow/eco_apply.tcl applies them to
+# a fresh copy of the database. The two run apart because repair_timing starts the global router's
+# watch on the database, and the router then deletes the wires of every net whose cell was swapped.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 
@@ -72,6 +74,10 @@ proc masters {block} {
 eco_summary "before"
 set before [masters $block]
 
+# repair_timing has the global router watch every swap, and without routes loaded its callback crashed
+# (SIGSEGV in GlobalRouter::addDirtyNet); the incremental mode loads them. This database is not kept.
+global_route -start_incremental
+
 # setup
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
 
@@ -98,27 +104,21 @@ foreach inst [lsort -unique $drivers] {
 }
 utl::info FLW 981 "[llength [lsort -unique $drivers]] drivers of nets above the slew limit, $swapped swapped to a faster flavor"
 
-# every change must keep the footprint: same cell, other flavor, same place
-set changed 0
+# the swaps, for flow/eco_apply.tcl
+set swaps [open $::env(RESULTS_DIR)/eco_swaps.txt w]
+set count 0
 dict for {name master} [masters $block] {
   if {![dict exists $before $name]} {
     utl::error FLW 982 "the ECO added $name, which would need routing"
   }
-  set old [dict get $before $name]
-  if {$old eq $master} continue
-  regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_cell
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {} new_cell
-  if {$old_cell ne $new_cell} {
-    utl::error FLW 983 "the ECO changed $name from $old to $master, which is not a threshold swap"
+  if {[dict get $before $name] ne $master} {
+    puts $swaps "$name $master"
+    incr count
   }
-  incr changed
 }
 if {[dict size $before] != [dict size [masters $block]]} {
   utl::error FLW 984 "the ECO removed cells, which would need routing"
 }
-utl::info FLW 985 "$changed cells swapped to another threshold flavor"
-
-eco_summary "after"
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+close $swaps
+utl::info FLW 985 "$count cells to swap"
+eco_summary "with the swaps"

@@ -21,6 +21,12 @@ Check                          Bad input                                   Good 
                                before its port registers were moved
 ``tests/scan/run.sh``          netlist with one SI tied low, and a chain   PASS     FAIL
                                list with a flop on the wrong chain
+``flow/eco_apply.tcl``         swap list that turns an OAI22x1 of route-1  exit 0   exit 1
+(threshold swaps only)         into a NAND2x1                              (eco-3)  (FLW-0983)
+``flow/eco_apply.tcl`` (every  route-1 with its swaps made in the session  exit 0   exit 1
+net keeps its wires)           of repair_timing, whose global router then  (eco-3)  (FLW-0986,
+                               deleted the wires of the swapped cells'              eco-2)
+                               nets; the check then stood in that session
 =============================  ==========================================  =======  =======
 
 SLVT share
