@@ -9,3 +9,6 @@ place-3,detailed placement with setup repair,116566,15771,55.5,-0.003,-0.010,-0.
 cts-0,clock tree with repair (earlier reset netlist),,,,,,,,,,18,2.8,cts_1.rst
 cts-1,clock tree with repair and port-register move,,,,-0.0001,-0.0001,-0.0007,,,,28,2.7,cts_1.rst
 route-1,routed and extracted (flow's own timing),132065,17245,59.8,-0.0129,-0.0129,0.0038,0,0,15.6,283,41.4,route_1.rst
+eco-1,ECO on route-1 with new cells (stopped: out of memory in detailed route),,,,,,,,,,50,45,eco_1.rst
+eco-2,threshold-swap ECO on route-1 in one session (stopped: swapped nets lost their wires),,,,,,,,,,9,,eco_1.rst
+eco-3,threshold-swap ECO on route-1 (flow's own timing on route-1's extraction),132065,,,0.0061,0,0.0038,,,,35,4.6,eco_1.rst
