@@ -16,27 +16,37 @@ banks along the south edge of the elbow and the Gram store in the southeast arm.
 
 ## Status
 
-The RTL is frozen at commit dd74c83 (specification, section RTL freeze). Run `route-1` took it from synthesis to
-GDS, and the whole sign-off ran on that database in both modes. The design is **not signed off**: the run ended SIGNOFF FAIL. Its misses are one setup endpoint (-12.9 ps), signal slew at 71 pins, clock slew at 45 pins, six scan ports without a buffer and a register-level difference between the final netlist and the RTL, besides items of the configuration that were corrected after the run (listed below) and pending rows that the run found stale.
-Every item that fails stands in signoff/pending with its figure, and runs/signoff.csv holds the run's figures.
+The RTL was frozen at commit dd74c83 (specification, section RTL freeze). Run `route-1` took it from synthesis to
+GDS, and the whole sign-off ran on that database in both modes (runs/route_1.rst). An ECO round of threshold swaps
+on that database, run `eco-3`, then met setup; its sign-off run was stopped after 40 minutes to make room for the
+detailed route of run `route-2`, with every check that had ended passing except signal slew, clock slew and the
+scan port buffers (runs/eco_1.rst). The design is **not signed off**. Every item that fails stands in
+signoff/pending with its figure, and runs/signoff.csv holds the figures of the last whole run (route-1).
+
+Since then one RTL change was made, with its reason recorded in the specification's list of changes after the
+freeze: the divider stages of the reciprocal unit are packed arrays, so that synthesis keeps their names and the
+sign-off comparison with the RTL can pair them. The flow now buffers the scan ports after stitching, gives each
+macro's clock pins a buffer of their own, repairs with margins of 15 ps and 15% of slew, and moves global routes
+off M2 and M3; `make signoff` ends with the threshold-swap ECO stage. Run `route-2` builds that flow from a clean
+start and has not yet reached sign-off.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV), `func`, extracted | 1.017 ns | -12.9 ps on 1 of 27,296 endpoints (series to gather); every other setup check met | route-1, sign-off |
-| Hold, fast corner, both modes, extracted | met | met at both corners in both modes | route-1, sign-off |
+| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV), `func`, extracted | 1.017 ns | +0.9 ps worst setup slack at SS (`rsp_ready` to the response queue); -12.9 ps on 1 endpoint before the ECO | eco-3, sign-off |
+| Hold, fast corner, both modes, extracted | met | +3.8 ps at FF, +6.6 ps at TT, +12.0 ps at SS | eco-3, sign-off |
 | Throughput, group_cycles x lanes | at most 800 | 180 x 4 = 720 | bench test=workload |
 | Latency of an uncontended request | at most 300 cycles | 281 cycles, the groups of one parity (all others 266 to 278) | bench test=workload |
 | Gram build | (9,216 cycles planned) | 9,236 cycles | bench test=workload |
 | Cells | about 48,000 placed | 124,615 synthesized; 132,065 standard cells routed, besides 5,494 taps and 147,323 fill cells | route-1 |
 | Starting utilization of the L | 54% | 54.6% (scripts/check_floorplan); 59.8% after routing | route-1 |
-| SLVT share | at most 35% | 15.6% | scripts/slvt_share on route-1 |
+| SLVT share | at most 35% | 15.6% before the ECO's 16 swaps to SLVT | scripts/slvt_share on route-1 |
 | Port registers around the mean clock arrival | within 30 ps | 28.1 ps after the tree (SS); 21.1 ps (sign-off), clock skew 109 ps, insertion 343 ps at SS; clock slew missed at 45 pins (167 ps against 60) | cts-1, route-1 |
 | Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions on route-1 |
 | Scan shift through all 8 chains | passes | passes on the routed netlist (1,833 or 1,834 flops per `clk` chain, 312 on `pclk`) | tests/scan on route-1 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 / 16 | sign-off mutants |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 / 16 | sign-off mutants, route-1 |
 | Coverage (lines / branches) | 90% / 90% | 99.2% / 96.9% | sign-off coverage |
-| Static IR drop per rail | 2% | 0.93% (6.5 mV, sign-off, workload activity and the macro powers of the limits, 89 mW); the flow's own estimate read 5.56% on VDD at its default activity | route-1, sign-off |
-| DRC, LVS, antennas | clean | DRC clean on the 111 of 551 windows that the deck sampled, LVS and antennas clean; signal slew missed at 71 pins (390 ps against 320), 6 scan ports without a buffer | route-1, sign-off |
+| Static IR drop per rail | 2% | 0.93% (6.5 mV, sign-off, workload activity and the macro powers of the limits, 89 mW) on route-1; passed again on eco-3 | route-1 and eco-3, sign-off |
+| DRC, LVS, antennas | clean | DRC clean on the 111 of 551 windows that the deck sampled (route-1; not run on eco-3), LVS clean on route-1 and eco-3; the antenna check is not applicable (the kit has no antenna rules); signal slew missed at 23 pins at SS and 52 at FF (390 ps against 320), 6 scan ports without a buffer | route-1 and eco-3, sign-off |
 
 The cell count is about 2.6 times the plan's estimate of 48,000 and above the locked ceiling of 96,000, although
 within the 1.5 times that ceiling that sign-off holds the synthesized netlist to. The rate unit alone is about
@@ -50,31 +60,30 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 
 ## Listed misses and weaknesses
 
-- Mutants: 25 of 30 of the sign-off draw are caught against 26 needed. Each survivor was studied and no input that
-  the specification allows shows it (signoff/pending gives the reason for each).
+- The signal slew, clock slew, port buffer and RTL comparison items of signoff/pending (figures there). The first
+  three stand on route-1's database, whose flow did not yet hold their remedies; the last on its RTL.
+- The sign-off of eco-3 was stopped before rtl, drc, routing, mutants and record had run (runs/eco_1.rst).
+- An ECO that adds cells cannot be routed on this machine: a detailed route of the whole block in ECO mode ran out
+  of the 47 GB (run eco-1). The ECO stage is therefore threshold swaps only, and fixes that need cells are made in
+  the flow before routing.
 - The model test that every flag occurs fails for OVF and is kept as an expected failure: since the group shift
   of review R19, no case raises OVF, which remains a guard on the rounding of W and Z.
 - Review finding R18 (one exponent for D^-1 and Z costs strong users precision when a weak user sets it) stays
   open, because the requirements fix one exponent per matrix.
 - The cell count is above the plan and the locked ceiling (above).
 - `make ci` takes about an hour on eight threads against an aim of 20 minutes, most of it in synthesis and
-  timing-driven global placement.
+  timing-driven global placement (61 minutes in a clean clone with an empty HOME).
 - The stages of `route-1` ran at different thread counts (placement 6, clock tree and global route 8, detailed
   route 12), and two steps of it were applied to the stage databases by hand with the scripts that the flow now
-  calls as hooks (runs/route_1.rst). A rebuild with `make signoff` runs the same scripts in the hooks, at eight
-  threads, and was not repeated here.
-- The sign-off comparison of the final netlist with the RTL finds 71 of 13,862 registers whose next state
-  differs (``reciprocal_unit.stage_divisor[1][*]`` and others), while equivalence of the final and the
-  synthesized netlist is proved. This is not yet studied.
-- The recorded run failed the unread-input item of ``structure`` (``paddr[1:0]``, which word addressing does not
-  decode) and the crossing at ``scan_out[7]``, which the SDC timed against ``clk`` although chain 7 is on ``pclk``.
-  The configuration now lists the two bits and the SDC times chain 7's scan ports against ``pclk``; `signoff run
-  --only crossings,structure` on the same database then passed both. The whole run was not repeated.
+  calls as hooks (runs/route_1.rst). `make signoff` from a clean checkout has not yet run to its end.
+- In the tree of route-2, before routing, the port registers of the stream input arrive up to 46.8 ps after the
+  mean at SS, outside the plan's 30 ps window though inside sign-off's 50.85 ps; the port-register move found no
+  nearer leaf within reach. A step that gives late port registers a leaf of their own was tried on that database
+  (37.2 ps, and a hold miss of 19.6 ps for the repair to mend) and is not in the flow.
 - The surviving mutants 3, 15, 26 and 29 change states that no allowed input reaches: seven groups in flight
   where four slots allow four, a bank half that is always written again before it is read, an alpha clamp that
   λz stays far below, and a Z saturation that the arithmetic cannot raise.
-- The hold repair after the tree inserted 6,993 buffers, mostly on scan shift paths and macro inputs, and two of
-  them sit on the only setup miss. No ECO round has been run on the routed database.
+- The hold repair after the tree inserted 6,993 buffers on route-1, mostly on scan shift paths and macro inputs.
 
 ## Tools
 
@@ -88,8 +97,9 @@ signoff/kellswater_gre.toml` signs the block off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make signoff` | the flow from a clean checkout to GDS in `build/flow`, then `signoff run signoff/kellswater_gre.toml` whole with `--record`, then the project's own checks: the scan shift simulation of the routed netlist, the four-state reset simulation, the SLVT share, the floorplan, utilization and scan targets, the clock report on the extracted design and the exception list at the lane accumulators |
+| `make signoff` | the flow from a clean checkout to GDS in `build/flow`, the threshold-swap ECO stage (`make eco`, variant `eco`), then `signoff run signoff/kellswater_gre.toml` whole with `--record` on its result, then the project's own checks: the scan shift simulation of the routed netlist, the four-state reset simulation, the SLVT share, the floorplan, utilization and scan targets, the clock report on the extracted design and the exception list at the lane accumulators |
 | `make place`, `make cts`, `make route`, `make finish` | the flow up to a stage |
+| `make eco`, `make do-eco` | the ECO stage on the routed database: `flow/eco.tcl` chooses threshold swaps for setup and slew, `flow/eco_apply.tcl` applies them to a copy and fails on any other change, then the flow's final report and GDS in the variant `eco` (`do-eco` without rebuilding the stages before it) |
 | `make check-floorplan`, `make slvt-share`, `make accumulator-exceptions` | the project's own checks on the placed database |
 | `tests/scan/run.sh NETLIST CHAINS` | the scan shift simulation through every chain |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the bit-exact model |
