@@ -106,12 +106,14 @@ module gre_reciprocal (
 
   // divider pipeline, two quotient bits a stage
   // the first stage starts from 2^p without doubling, because 2^(p+15) / a needs at most 16 quotient bits
+  // packed, so that synthesis keeps them as registers with the RTL's names rather than inferring a
+  // memory whose merged words renamed them (sign-off rtl comparison of run route-1)
   logic [STAGES-1:0] stage_valid;
-  logic [14:0] stage_remainder [STAGES];
-  logic [14:0] stage_divisor [STAGES];
-  logic [15:0] stage_divisor_triple [STAGES];
-  logic [15:0] stage_quotient [STAGES];
-  logic [2:0] stage_index [STAGES];
+  logic [STAGES-1:0][14:0] stage_remainder;
+  logic [STAGES-1:0][14:0] stage_divisor;
+  logic [STAGES-1:0][15:0] stage_divisor_triple;
+  logic [STAGES-1:0][15:0] stage_quotient;
+  logic [STAGES-1:0][2:0] stage_index;
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     logic [1:0] quotient_bits;
