@@ -902,3 +902,22 @@ R20). The routed run ``route-1`` and the sign-off run of its database are made f
 needs a reason from a report, a review finding or a failing test, and the reason is recorded with the change in
 the commit message and in the review log or the run record that called for it. The bench, the model, the
 constraints and the flow may still change.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``gre_reciprocal``
+     - the five divider stage arrays (remainder, divisor, triple divisor, quotient, index) are packed
+       arrays instead of unpacked ones; the logic is unchanged
+     - the sign-off ``rtl`` comparison of run ``route-1`` found 71 of 13,862 registers whose next states
+       differed from the RTL, all in this unit. Synthesis had inferred each unpacked array as a memory and
+       merged its words, so that its registers came out named ``stage_divisor[0][0]`` to
+       ``stage_divisor[0][59]`` and the comparison paired them with the wrong RTL registers; the
+       synthesized netlist is proved equal to the final one, and the gate-level bench passed. Packed
+       arrays are not inferred as memories, and a synthesis of the unit alone keeps names such as
+       ``stage_divisor[17]``

@@ -72,6 +72,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 # routing
 # clock wires on M5 to M7, with the tree's double-spaced rule on its root nets
 export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
 
 # final report

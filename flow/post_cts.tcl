@@ -67,6 +67,10 @@ foreach entry $::macro_clock_pins {
   utl::info FLW 943 "$inst_name/$pin_name on [$best getName], driver [expr {$best_distance / 1000.0}] um away"
 }
 
+# each macro's pins then move from that leaf to a buffer of their own at the leaf's depth
+source $::env(PROJECT_DIR)/flow/macro_clock_buffers.tcl
+buffer_macro_clock_pins $block
+
 # timing after the tree
 # Port budgets count from the mean arrival of the built tree, so the constraints are read
 # again with propagated clocks before the repair that the flow skipped.
