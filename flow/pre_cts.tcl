@@ -2,6 +2,8 @@ set block [ord::get_db_block]
 
 # scan chains
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+source $::env(PROJECT_DIR)/flow/scan_port_buffers.tcl
+buffer_scan_ports $block
 
 # clock wires
 # The platform estimates clock wires at the M2 rate. The tree is routed on M5 to M7, so its
