@@ -30,12 +30,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-# Setup came out 13 ps worse after detailed routing than at global route in run route-1, and 71
-# pins went above the slew limit once the wires were extracted: the repairs after the tree and after
-# global routing keep a margin for both.
-export SETUP_SLACK_MARGIN = 15
-export SLEW_MARGIN = 15
-export CAP_MARGIN = 10
+# The repairs after the tree and after global routing keep larger margins, set in their hooks
+# (flow/pre_cts.tcl, flow/pre_global_route.tcl).
+export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 
 # floorplan

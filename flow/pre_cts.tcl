@@ -1,5 +1,13 @@
 set block [ord::get_db_block]
 
+# repair margins for this stage
+# Setup came out 13 ps worse after detailed routing than at global route in run route-1, and 71 pins
+# went above the slew limit once the wires were extracted, so the repairs after the tree and after
+# global routing keep a margin for both. Placement keeps the configuration's margins.
+set ::env(SETUP_SLACK_MARGIN) 15
+set ::env(SLEW_MARGIN) 15
+set ::env(CAP_MARGIN) 10
+
 # scan chains
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
 source $::env(PROJECT_DIR)/flow/scan_port_buffers.tcl

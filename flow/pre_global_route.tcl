@@ -1,3 +1,11 @@
+# repair margins for this stage
+# Setup came out 13 ps worse after detailed routing than at global route in run route-1, and 71 pins
+# went above the slew limit once the wires were extracted, so the repairs after the tree and after
+# global routing keep a margin for both. Placement keeps the configuration's margins.
+set ::env(SETUP_SLACK_MARGIN) 15
+set ::env(SLEW_MARGIN) 15
+set ::env(CAP_MARGIN) 10
+
 # routing resources
 # In run route-1 global routing used 46.5% of M2 and 36.1% of M3 but 10.3% of M5 and 0.8% of M7, and the
 # first detailed-routing pass left 39,261 violations, most of them on M2, which took 9 iterations and
