@@ -30,6 +30,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The repairs after the tree and after global routing keep larger margins, set in their hooks
+# (flow/pre_cts.tcl, flow/pre_global_route.tcl).
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 
@@ -72,6 +74,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 # routing
 # clock wires on M5 to M7, with the tree's double-spaced rule on its root nets
 export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
 
 # final report
