@@ -27,8 +27,8 @@ Since then one RTL change was made, with its reason recorded in the specificatio
 freeze: the divider stages of the reciprocal unit are packed arrays, so that synthesis keeps their names and the
 sign-off comparison with the RTL can pair them. The flow now buffers the scan ports after stitching, gives each
 macro's clock pins a buffer of their own, repairs with margins of 15 ps and 15% of slew, and moves global routes
-off M2 and M3; `make signoff` ends with the threshold-swap ECO stage. Run `route-2` builds that flow from a clean
-start and has not yet reached sign-off.
+off M2 and M3; `make signoff` ends with the threshold-swap ECO stage. Run `route-2` builds that flow from synthesis;
+it routed to no detailed-routing violation and has not yet reached sign-off (runs/route_2.rst).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -76,7 +76,7 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 - The stages of `route-1` ran at different thread counts (placement 6, clock tree and global route 8, detailed
   route 12), and two steps of it were applied to the stage databases by hand with the scripts that the flow now
   calls as hooks (runs/route_1.rst). `make signoff` from a clean checkout has not yet run to its end.
-- In the tree of route-2, before routing, the port registers of the stream input arrive up to 46.8 ps after the
+- In the tree of route-2, before routing, the port registers of the stream input arrive up to 45.7 ps after the
   mean at SS, outside the plan's 30 ps window though inside sign-off's 50.85 ps; the port-register move found no
   nearer leaf within reach. A step that gives late port registers a leaf of their own was tried on that database
   (37.2 ps, and a hold miss of 19.6 ps for the repair to mend) and is not in the flow.
