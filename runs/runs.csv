@@ -12,4 +12,4 @@ route-1,routed and extracted (flow's own timing),132065,17245,59.8,-0.0129,-0.01
 eco-1,ECO on route-1 with new cells (stopped: out of memory in detailed route),,,,,,,,,,50,45,eco_1.rst
 eco-2,threshold-swap ECO on route-1 in one session (stopped: swapped nets lost their wires),,,,,,,,,,9,,eco_1.rst
 eco-3,threshold-swap ECO on route-1 (flow's own timing on route-1's extraction),132065,,,0.0061,0,0.0038,,,,35,4.6,eco_1.rst
-route-2,detailed route (global-route timing with margins; sign-off pending),,,,0.0148,0,0.0150,0,0,,276,39.5,route_2.rst
+route-2,routed; threshold-swap ECO; sign-off (timing from sign-off),132845,17358,,0.0173,0,0.0097,0,0,15.2,377,39.5,route_2.rst

@@ -10,43 +10,45 @@ the SoC places four of them, one for each 100 MHz carrier.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed database of run `route-1` (runs/route_1.rst): the L outline with the channel
+The picture is the routed database of run `route-2` after its ECO stage (runs/route_2.rst): the L outline with the channel
 estimator's notch at the northeast, the channel store against the north edge of the northwest arm, the working
 banks along the south edge of the elbow and the Gram store in the southeast arm.
 
 ## Status
 
-The RTL was frozen at commit dd74c83 (specification, section RTL freeze). Run `route-1` took it from synthesis to
-GDS, and the whole sign-off ran on that database in both modes (runs/route_1.rst). An ECO round of threshold swaps
-on that database, run `eco-3`, then met setup; its sign-off run was stopped after 40 minutes to make room for the
-detailed route of run `route-2`, with every check that had ended passing except signal slew, clock slew and the
-scan port buffers (runs/eco_1.rst). The design is **not signed off**. Every item that fails stands in
-signoff/pending with its figure, and runs/signoff.csv holds the figures of the last whole run (route-1).
+The RTL was frozen at commit dd74c83 (specification, section RTL freeze), and changed once since, with its reason
+in the specification's list of changes after the freeze: the reciprocal unit's divider stages are packed arrays,
+so that synthesis keeps their names for the sign-off comparison with the RTL. Run `route-2` took that RTL through
+the present flow to GDS, with the threshold-swap ECO stage, and the whole sign-off ran on its database in both
+modes (runs/route_2.rst). The design is **not signed off**. One clock pin is above the clock-slew limit at TT
+(70.0 ps against 60), and the project's clock report misses the plan's 30 ps port window at SS (39.4 ps). Both
+stand in signoff/pending. The run's verdict was SIGNOFF FAIL only because three pending rows from route-1 no
+longer had anything to excuse, and they are removed. runs/signoff.csv holds its figures.
 
-Since then one RTL change was made, with its reason recorded in the specification's list of changes after the
-freeze: the divider stages of the reciprocal unit are packed arrays, so that synthesis keeps their names and the
-sign-off comparison with the RTL can pair them. The flow now buffers the scan ports after stitching, gives each
-macro's clock pins a buffer of their own, repairs with margins of 15 ps and 15% of slew, and moves global routes
-off M2 and M3; `make signoff` ends with the threshold-swap ECO stage. Run `route-2` builds that flow from synthesis;
-it routed to no detailed-routing violation and has not yet reached sign-off (runs/route_2.rst).
+Route-2's stages ran from one build folder in a separate checkout, synthesis to placement at four threads and
+the rest at eight; `make signoff` runs every stage at eight. The earlier run `route-1` and its ECO rounds are
+recorded in runs/route_1.rst and runs/eco_1.rst.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV), `func`, extracted | 1.017 ns | +0.9 ps worst setup slack at SS (`rsp_ready` to the response queue); -12.9 ps on 1 endpoint before the ECO | eco-3, sign-off |
-| Hold, fast corner, both modes, extracted | met | +3.8 ps at FF, +6.6 ps at TT, +12.0 ps at SS | eco-3, sign-off |
+| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV), `func`, extracted | 1.017 ns | +17.3 ps worst setup slack at SS, +121.3 ps at TT, +170.7 ps at FF | route-2, sign-off |
+| Hold, both modes, extracted | met | +9.7 ps at FF, +14.1 ps at TT, +18.6 ps at SS | route-2, sign-off |
 | Throughput, group_cycles x lanes | at most 800 | 180 x 4 = 720 | bench test=workload |
 | Latency of an uncontended request | at most 300 cycles | 281 cycles, the groups of one parity (all others 266 to 278) | bench test=workload |
 | Gram build | (9,216 cycles planned) | 9,236 cycles | bench test=workload |
-| Cells | about 48,000 placed | 124,615 synthesized; 132,065 standard cells routed, besides 5,494 taps and 147,323 fill cells | route-1 |
-| Starting utilization of the L | 54% | 54.6% (scripts/check_floorplan); 59.8% after routing | route-1 |
-| SLVT share | at most 35% | 15.6% before the ECO's 16 swaps to SLVT | scripts/slvt_share on route-1 |
-| Port registers around the mean clock arrival | within 30 ps | 28.1 ps after the tree (SS); 21.1 ps (sign-off), clock skew 109 ps, insertion 343 ps at SS; clock slew missed at 45 pins (167 ps against 60) | cts-1, route-1 |
-| Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions on route-1 |
-| Scan shift through all 8 chains | passes | passes on the routed netlist (1,833 or 1,834 flops per `clk` chain, 312 on `pclk`) | tests/scan on route-1 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 / 16 | sign-off mutants, route-1 |
+| Cells | about 48,000 placed | 124,789 synthesized; 132,845 standard cells routed, besides 5,494 taps and 147,042 fill cells | route-2 |
+| Starting utilization of the L | 54% | 54.6% (scripts/check_floorplan) | route-2 |
+| SLVT share | at most 35% | 15.2% | scripts/slvt_share on route-2 |
+| Port registers around the mean clock arrival | within 30 ps | 39.4 ps at SS and 28.8 ps at FF in the clock report on the extracted design; 37.9 ps in sign-off's port skew (limit 50.85 ps); insertion 380 ps and skew 99.5 ps at SS | route-2 |
+| Clock slew at TT | at most 60 ps | 70.0 ps at one of 13,148 pins (`reciprocal_unit/reciprocal[18]`) | route-2, sign-off |
+| Signal slew and capacitance | Liberty limits | met in both modes at SS, TT and FF (worst 317.7 ps) | route-2, sign-off |
+| Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions on route-2 |
+| Scan shift through all 8 chains | passes | passes on the routed netlist (1,833 or 1,834 flops per `clk` chain, 312 on `pclk`) | tests/scan on route-2 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 / 16 | sign-off mutants, route-2 |
 | Coverage (lines / branches) | 90% / 90% | 99.2% / 96.9% | sign-off coverage |
-| Static IR drop per rail | 2% | 0.93% (6.5 mV, sign-off, workload activity and the macro powers of the limits, 89 mW) on route-1; passed again on eco-3 | route-1 and eco-3, sign-off |
-| DRC, LVS, antennas | clean | DRC clean on the 111 of 551 windows that the deck sampled (route-1; not run on eco-3), LVS clean on route-1 and eco-3; the antenna check is not applicable (the kit has no antenna rules); signal slew missed at 23 pins at SS and 52 at FF (390 ps against 320), 6 scan ports without a buffer | route-1 and eco-3, sign-off |
+| Static IR drop per rail | 2% | 0.93% on VDD and 0.92% on VSS (6.5 mV; workload activity and the macro powers of the limits, 89.2 mW) | route-2, sign-off |
+| DRC, LVS, routing | clean | DRC clean on the 111 of 551 windows that the deck sampled, LVS clean, no open, short or rule violation; the antenna check is not applicable (the kit has no antenna rules) | route-2, sign-off |
+| Final netlist against the RTL | equal | every register, output and macro input proved or matched | route-2, sign-off |
 
 The cell count is about 2.6 times the plan's estimate of 48,000 and above the locked ceiling of 96,000, although
 within the 1.5 times that ceiling that sign-off holds the synthesized netlist to. The rate unit alone is about
@@ -60,9 +62,8 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 
 ## Listed misses and weaknesses
 
-- The signal slew, clock slew, port buffer and RTL comparison items of signoff/pending (figures there). The first
-  three stand on route-1's database, whose flow did not yet hold their remedies; the last on its RTL.
-- The sign-off of eco-3 was stopped before rtl, drc, routing, mutants and record had run (runs/eco_1.rst).
+- The clock-slew pin and the clock report's port window of signoff/pending (figures above). The ECO stage swaps
+  only the drivers of signal slew misses, so it left the clock pin's leaf buffer alone.
 - An ECO that adds cells cannot be routed on this machine: a detailed route of the whole block in ECO mode ran out
   of the 47 GB (run eco-1). The ECO stage is therefore threshold swaps only, and fixes that need cells are made in
   the flow before routing.
@@ -73,17 +74,17 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 - The cell count is above the plan and the locked ceiling (above).
 - `make ci` takes about an hour on eight threads against an aim of 20 minutes, most of it in synthesis and
   timing-driven global placement (61 minutes in a clean clone with an empty HOME).
-- The stages of `route-1` ran at different thread counts (placement 6, clock tree and global route 8, detailed
-  route 12), and two steps of it were applied to the stage databases by hand with the scripts that the flow now
-  calls as hooks (runs/route_1.rst). `make signoff` from a clean checkout has not yet run to its end.
-- In the tree of route-2, before routing, the port registers of the stream input arrive up to 45.7 ps after the
-  mean at SS, outside the plan's 30 ps window though inside sign-off's 50.85 ps; the port-register move found no
-  nearer leaf within reach. A step that gives late port registers a leaf of their own was tried on that database
-  (37.2 ps, and a hold miss of 19.6 ps for the repair to mend) and is not in the flow.
-- The surviving mutants 3, 15, 26 and 29 change states that no allowed input reaches: seven groups in flight
-  where four slots allow four, a bank half that is always written again before it is read, an alpha clamp that
-  λz stays far below, and a Z saturation that the arithmetic cannot raise.
-- The hold repair after the tree inserted 6,993 buffers on route-1, mostly on scan shift paths and macro inputs.
+- `make signoff` from a clean checkout has not run to its end in one command. Route-2 ran the same stages and
+  scripts from an empty build folder, at four threads up to placement and eight after.
+- In the tree of route-2 the port registers of the stream input arrive up to 45.7 ps after the mean at SS, and the
+  port-register move found no nearer leaf within reach. A step that gives late port registers a leaf of their own
+  was tried on that database (37.2 ps, and a hold miss of 19.6 ps for the repair to mend) and is not in the flow.
+- Mutants that survive the sign-off draw on the present RTL: 3, 15 and 27 of the full draw, and 93, 104, 105 and
+  106 of the control draw (route-2). Mutants 3 and 15 change states that no allowed input reaches (seven groups in
+  flight where four slots allow four, and a bank half that is always written again before it is read). Mutant 27
+  (``rate_unit.edge_alpha[2]`` stuck at 1 under ``start``) and the four control survivors are not yet studied, and
+  have no better test yet. The draw changed with the RTL change, so route-1's survivors 26 and 29 are no longer in it.
+- The hold repair after the tree inserted 4,469 buffers on route-2 (6,993 on route-1), mostly on scan shift paths.
 
 ## Tools
 
