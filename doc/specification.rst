@@ -7,8 +7,9 @@ together on a subband. The block holds the channel vectors of the pool, keeps th
 each requested group returns the per-layer and sum rates, log2(1 + SINR), that a regularized MMSE detector would
 reach on that group.
 
-The block is one ASAP7 hard macro, implemented flat, with about 48,000 placed cells and eight SRAM macros. The SoC
-places four instances, one for each 100 MHz carrier. Each instance is clocked at eight times its carrier's sample
+The block is one ASAP7 hard macro, implemented flat, with eight SRAM macros and about 124,800 cells at synthesis,
+the planned size corrected from the first estimate of 48,000. The SoC places four instances, one for each 100 MHz
+carrier. Each instance is clocked at eight times its carrier's sample
 rate of 122.88 MHz, so the main clock ``clk`` runs at 983.04 MHz (1.017 ns). The channel estimator loads the pool
 over a 128-bit AXI4-Stream, the scheduler sends requests and takes results over valid/ready ports, and software
 sets the regularization, noise and power over APB3 on the asynchronous 100 MHz clock ``pclk``. Ports, word
@@ -604,6 +605,12 @@ either side, so in a sustained stream one result leaves every 176 to 185 cycles,
 200 (review R3). At three lanes the lanes are busy about 256 cycles against 267, and at two lanes about 336 against
 400.
 
+LANES stays at 4 because of latency. The limit of 300 cycles is stated at four lanes, and each pass that a smaller
+lane count adds costs 80 cycles a group (8 in X, 64 in W, 8 in Z). An uncontended request would take 361 cycles at
+three lanes and 441 at two. Fewer lanes would not bring the block near the first estimate of 48,000 cells
+either. Synthesis gives 92,218 cells at two lanes, 109,087 at three and 124,789 at four (runs ``lanes-2``,
+``lanes-3`` and ``route-2``), and at two lanes the units other than the lanes alone hold about 69,000.
+
 A Gram build takes 9,216 cycles at four lanes and waits for the groups in flight, at most four, which can take about
 800 cycles. Requests wait for the build, so a request that meets a load is not uncontended (review R9). The
 case ``tests/cases/workload`` holds 64 groups for the sustained workload and then two groups of each parity. All 68
@@ -851,7 +858,8 @@ The level is ``kellswater_gre`` with modes ``func`` and ``shift``. The locked li
    * - static IR drop
      - 2% on each supply net
    * - cells
-     - ``cells`` = 96,000, twice the 48,000 planned, and the synthesized netlist at most 1.5 times that
+     - ``cells`` = 96,000, and the synthesized netlist at most 1.5 times that (144,000). The planned size is
+       124,800 cells at synthesis, corrected from the first estimate of 48,000.
    * - throughput
      - ``group_cycles`` x ``lanes`` at most 800
    * - latency

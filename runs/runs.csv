@@ -13,3 +13,5 @@ eco-1,ECO on route-1 with new cells (stopped: out of memory in detailed route),,
 eco-2,threshold-swap ECO on route-1 in one session (stopped: swapped nets lost their wires),,,,,,,,,,9,,eco_1.rst
 eco-3,threshold-swap ECO on route-1 (flow's own timing on route-1's extraction),132065,,,0.0061,0,0.0038,,,,35,4.6,eco_1.rst
 route-2,routed; threshold-swap ECO; sign-off (timing from sign-off),132845,17358,,0.0173,0,0.0097,0,0,15.2,377,39.5,route_2.rst
+lanes-2,synthesis at two lanes (RTL copy with LANES = 2),92218,11475.0,44.1,,,,,,19.7,8.1,0.9,lanes.rst
+lanes-3,synthesis at three lanes (RTL copy with LANES = 3),109087,13520.3,49.5,,,,,,20.8,9.5,0.9,lanes.rst
