@@ -80,6 +80,23 @@ estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/report_clock.tcl
 report_clock_tree $::env(REPORTS_DIR)/4_clock_tree.rpt
 
+# leaf rules and arrival balancing
+# The builder's tree of run route-2 spread the register arrivals over 109 ps at SS. Leaves in the strip
+# between the channel store and the notch came 40 to 60 ps late, behind a level that crosses the
+# macros, and those near the clk pin 40 ps early. Late leaves get a branch from an earlier net of their
+# own subtree and early ones a delay buffer, before the repair, so that it sees the final arrivals.
+source $::env(PROJECT_DIR)/flow/clock_leaves.tcl
+set block [ord::get_db_block]
+hang_sinks_on_leaves $block clk
+estimate_parasitics -placement
+branch_late_leaves $block clk 12.0 [expr {40 * 1000}]
+estimate_parasitics -placement
+delay_early_leaves $block clk 15.0
+estimate_parasitics -placement
+branch_late_leaves $block clk 12.0 [expr {40 * 1000}]
+estimate_parasitics -placement
+report_clock_tree $::env(REPORTS_DIR)/4_clock_tree_leaves.rpt
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
