@@ -97,6 +97,10 @@ branch_late_leaves $block clk 12.0 [expr {40 * 1000}]
 estimate_parasitics -placement
 report_clock_tree $::env(REPORTS_DIR)/4_clock_tree_leaves.rpt
 
+source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
+reorder_scan_chains $block $::env(REPORTS_DIR)/scan_chains.txt
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
