@@ -30,11 +30,14 @@ flow-clean:
 # project checks on the placed database
 PLACED = $(RESULTS)/3_place.odb
 
-.PHONY: placed-report slvt-share accumulator-exceptions check-floorplan
+.PHONY: placed-report slvt-share placed-units accumulator-exceptions check-floorplan
 placed-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_placed_report
 slvt-share:
 	scripts/slvt_share $(PLACED)
+placed-units:
+	mkdir -p $(REPORTS)
+	openroad -python -no_splash -threads 2 -exit scripts/unit_picture.py $(PLACED) $(REPORTS)/3_placed_units.png
 accumulator-exceptions:
 	scripts/accumulator_exceptions $(PLACED)
 check-floorplan:
@@ -77,6 +80,24 @@ SIGNOFF_CORES ?= 8
 .PHONY: signoff signoff-run own-checks clock-report final-paths
 final-paths:
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/report_final_paths.tcl RUN_LOG_NAME_STEM=6_final_paths
+
+# worst endpoints at SS and FF, one corner per session
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/kellswater_gre/eco
+SETUP_SPEF ?= $(ECO_RESULTS)/6_final.spef
+HOLD_SPEF ?= $(ECO_RESULTS)/6_final.spef
+ENDPOINT_CORES ?= 2
+
+.PHONY: worst-endpoints
+worst-endpoints:
+	rm -f $(ECO_REPORTS)/6_worst_setup_*.txt $(ECO_REPORTS)/6_worst_hold_*.txt
+	for mode in func shift; do \
+	  ENDPOINT_MODE=$$mode ENDPOINT_SPEF=$(abspath $(SETUP_SPEF)) $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ENDPOINT_CORES) CORNERS=slow \
+	    run RUN_SCRIPT=$(CURDIR)/flow/report_worst_endpoints.tcl RUN_LOG_NAME_STEM=6_worst_setup_$$mode || exit 1; \
+	  ENDPOINT_MODE=$$mode ENDPOINT_SPEF=$(abspath $(HOLD_SPEF)) $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ENDPOINT_CORES) CORNERS=fast \
+	    run RUN_SCRIPT=$(CURDIR)/flow/report_worst_endpoints.tcl RUN_LOG_NAME_STEM=6_worst_hold_$$mode || exit 1; \
+	done
+	scripts/worst_endpoints $(ECO_REPORTS)/6_worst_setup_func.txt $(ECO_REPORTS)/6_worst_setup_shift.txt \
+	  $(ECO_REPORTS)/6_worst_hold_func.txt $(ECO_REPORTS)/6_worst_hold_shift.txt
 
 clock-report:
 	rm -f $(ECO_LOGS)/6_clock_report.log
