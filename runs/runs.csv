@@ -15,3 +15,4 @@ eco-3,threshold-swap ECO on route-1 (flow's own timing on route-1's extraction),
 route-2,routed; threshold-swap ECO; sign-off (timing from sign-off),132845,17358,,0.0173,0,0.0097,0,0,15.2,377,39.5,route_2.rst
 lanes-2,synthesis at two lanes (RTL copy with LANES = 2),92218,11475.0,44.1,,,,,,19.7,8.1,0.9,lanes.rst
 lanes-3,synthesis at three lanes (RTL copy with LANES = 3),109087,13520.3,49.5,,,,,,20.8,9.5,0.9,lanes.rst
+cts-2,clock tree with leaf balancing and scan reorder on route-2's placement (run route-3),,,,,,,,,,16.6,2.8,cts_2.rst
