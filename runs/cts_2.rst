@@ -103,3 +103,14 @@ are given. The tree's clock gates are not balanced by the step. The stream input
 late as a whole, with no earlier net inside it to branch from, and the front tree's delay buffers overshot
 (mean 374.5 to 424.0 ps), since a BUFx4 stage takes more than the 20 ps assumed. Both are left for the next
 tree. The tree's trunk is still the builder's, not one planned from the floorplan.
+
+A second attempt on the same placed database (run cts-3, tree stage only) added a step that moves whole gated
+subtrees before the leaf steps, and took 32 ps for a BUFx4 stage. It gave one stage to the front gate and 16
+delay buffers, but the stream input's leaves stayed late with no earlier net of their subtree to branch from::
+
+   clk    slow    12856    387.4    409.4    471.0     83.6    704    -12.6     22.1     30.0   PASS
+   clk    fast    12856    209.0    220.3    255.1     46.1    704     -5.5     11.8     30.0   PASS
+
+Skew at SS was 83.6 ps against route-3's 50.3, so the step is not in the flow. The stream input's subtree needs
+its gate fed earlier once the leaves are placed, which that step did not see, since the subtree as a whole was
+only 6 ps late before the leaf steps.
