@@ -122,3 +122,37 @@ ci-flow:
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp
 	signoff run signoff/kellswater_gre.toml --early $(RESULTS)/3_5_place_dp.odb --out build/flow/signoff_early
 	scripts/check_floorplan $(RESULTS)/3_5_place_dp.odb
+
+# hand-off views of the final ECO database of `make signoff`, in build/handoff, each read back by the
+# tool that uses it. Liberty models are written one corner to a session, because with both corners
+# loaded the fast model takes the slow clock-to-output delays.
+HANDOFF = $(CURDIR)/build/handoff
+HANDOFF_CORES ?= 2
+HANDOFF_RUN = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(HANDOFF_CORES) HANDOFF_DIR=$(HANDOFF) run
+
+.PHONY: handoff pin-table
+handoff:
+	test -s $(FINAL) && test -s $(ECO_RESULTS)/6_final.gds && test -s $(ECO_RESULTS)/6_final.spef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/work
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/kellswater_gre.gds
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/kellswater_gre.spef
+	test $$(grep -c '^set_driving_cell' constraints/func.sdc) -eq 1
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/work/func_model.sdc
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views
+	$(HANDOFF_RUN) HANDOFF_MODE=func RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_func
+	$(HANDOFF_RUN) HANDOFF_MODE=shift RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_shift
+	$(HANDOFF_RUN) CORNERS=slow HANDOFF_CORNER=SS "HANDOFF_PVT=0.63 V, 100 C" \
+		RUN_SCRIPT=$(CURDIR)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_model_SS
+	$(HANDOFF_RUN) CORNERS=fast HANDOFF_CORNER=FF "HANDOFF_PVT=0.77 V, 0 C" \
+		RUN_SCRIPT=$(CURDIR)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_model_FF
+	$(HANDOFF_RUN) HANDOFF_LEF=$(HANDOFF)/kellswater_gre.lef \
+		RUN_SCRIPT=$(CURDIR)/flow/handoff_check_abstract.tcl RUN_LOG_NAME_STEM=handoff_check_abstract
+	$(HANDOFF_RUN) HANDOFF_MODE=func HANDOFF_NETLIST=kellswater_gre.v HANDOFF_PHYSICAL=0 \
+		RUN_SCRIPT=$(CURDIR)/flow/handoff_check_netlist.tcl RUN_LOG_NAME_STEM=handoff_check_func
+	$(HANDOFF_RUN) HANDOFF_MODE=shift HANDOFF_NETLIST=kellswater_gre_physical.v HANDOFF_PHYSICAL=1 \
+		RUN_SCRIPT=$(CURDIR)/flow/handoff_check_netlist.tcl RUN_LOG_NAME_STEM=handoff_check_shift
+
+pin-table:
+	$(ORFS) FLOW_VARIANT=eco PIN_TABLE=$(CURDIR)/doc/integration_pins.rst \
+		RUN_SCRIPT=$(CURDIR)/scripts/pin_table.tcl RUN_LOG_NAME_STEM=pin_table run

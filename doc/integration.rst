@@ -1,60 +1,402 @@
 Kellswater-GRE integration notes
 ================================
 
-Kellswater-GRE is delivered as the hard macro ``kellswater_gre``, one for each 100 MHz carrier, so the SoC places
-four. Each instance is an L-shaped block whose northeast notch is left for that carrier's channel estimator. The
-ports, registers and their rules are given in the Kellswater-GRE interface specification, and the budgets behind the
-figures below in the Kellswater-GRE specification.
+Kellswater-GRE is delivered as the ASAP7 hard macro ``kellswater_gre``. The SoC places four instances, one for
+each 100 MHz carrier, and each instance is clocked from its own carrier. The block is an L whose northeast notch
+is left for that carrier's channel estimator. Ports, registers and their rules are given in the Kellswater-GRE
+interface specification, and the budgets behind the figures below in the Kellswater-GRE specification, section
+Timing budgets.
 
-Views
------
+The block is not signed off. The views were built from the routed database of run ``route-2`` after its ECO
+stage, and every figure in these notes comes from that run unless another run is named. The misses that remain
+are listed at the end.
 
-The hand-off contains the GDS, the LEF abstract, Liberty models at the SS and FF corners, the final netlist, SPEF
-and the SDC of each mode. The LEF carries the L outline. Where a tool cannot take the polygon, the abstract is the
-bounding box with the notch blocked on every layer. Figures that rest on the typical-only SRAM views are estimates.
 
-Placement and pins
-------------------
+Outline and placement
+---------------------
 
-The channel estimator sits in the notch and meets the channel-stream pins on the notch's two inner edges, which
-start at the inner corner. The scheduler's request and result pins are on the west edge, and APB, scan, clocks and
-resets on the south edge, with ``clk`` below the elbow. Routing inside the block uses M1 to M7. M8 and M9 carry the
-block's power mesh, and the power pins are the M9 straps, which the SoC grid should meet from above.
+The outline is a 281.88 x 187.92 µm rectangle (52,971 µm²) less its northeast quarter of 140.94 x 93.96 µm,
+which leaves 39,728 µm² of block. The origin is the southwest corner, and the LEF ``SIZE`` is the bounding box.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-Each instance takes its own ``clk`` at eight times its carrier's 122.88 MHz sample rate (983.04 MHz), and all four
-share the 100 MHz ``pclk``. ``clk`` must be the clock of the estimator and the scheduler ports at the boundary, or
-its phase, because the stream and request budgets are synchronous to it.
+   * - Vertex
+     - x (µm)
+     - y (µm)
+   * - southwest
+     - 0
+     - 0
+   * - southeast
+     - 281.88
+     - 0
+   * - east end of the notch floor
+     - 281.88
+     - 93.96
+   * - inner corner of the notch
+     - 140.94
+     - 93.96
+   * - north end of the notch side
+     - 140.94
+     - 187.92
+   * - northwest
+     - 0
+     - 187.92
 
-``rst_n`` and ``presetn`` may be asserted at any time and released in either order. The block scores nothing until
-both have ended, the default or committed parameter set has reached the ``clk`` side, and one pool has been loaded
-and built.
+The block was built and timed in orientation R0. Pins on vertical edges are on M4 and pins on horizontal edges on
+M5, which are the preferred directions of those layers, so the mirrored orientations (MX, MY, R180) keep every
+pin reachable. A rotation by 90 degrees does not, and must not be used. A mirrored instance moves its notch to
+another corner, and the carrier's estimator moves with it.
 
-Boundary budgets
-----------------
+The notch belongs to the SoC. The block has no shape, pin or obstruction in it, and its channel-stream pins face
+into it from the notch's two inner edges, so the estimator placed there meets them without crossing the block.
+Over the L, M1 to M8 are obstructed, because the block routes signals on M1 to M7 and carries its own power
+straps on M8. M9 is left free apart from the block's supply pins, for the SoC's power straps.
 
-The SoC must deliver inputs and take outputs within the outside delays of the interface specification, measured from
-the clock at the block's pins. The channel stream has the smallest outside share because the estimator abuts the
-notch, and request and result a larger one for the route across the die. The block's static IR drop stays within 2%
-of the supply on each rail with the SoC grid ideal, and the SoC's own drop adds to it.
 
-Software and scheduler
-----------------------
-
-Software writes LAMBDA, SIGMA2 and POWER, writes COMMIT and polls COMMIT until it reads 0, after which every new
-group uses the new set. The estimator then sends a pool, and STATUS shows the pool valid once its Gram build has
-ended.
-
-The scheduler should match results by tag and pool count, and treat a result with ZERO, DUP, NEG or DOM set as one
-whose rates it cannot rank against others. SAT alone marks a layer at the top of the rate range. A request accepted
-with nothing in flight returns within the latency limit of the specification, and while a load is being built
-``req_ready`` stays low.
-
-Test
+Pins
 ----
 
-Scan shift runs at 200 MHz on both clocks with ``scan_en`` and ``test_mode`` held at 1. There are eight chains, each
-in one clock domain, between ``scan_in[7:0]`` and ``scan_out[7:0]``. ``test_mode`` bypasses the reset synchronizers,
-so the tester drives each domain's reset from its pin. Both signals must be held at 0 in functional operation.
+Every signal pin is 0.024 µm wide and reaches 0.3 µm into the block from the edge line, centred on the 48 nm
+track grid. Positions are pin centres along the edge, x on horizontal edges and y on vertical ones. An edge is
+named by the direction it faces, so ``east (notch)`` is the notch's west side and ``north (notch)`` its floor.
+The tables are generated from the final database by ``scripts/pin_table.tcl`` (``make pin-table``). The second
+lists the supply pins.
+
+.. include:: integration_pins.rst
+
+
+Power
+-----
+
+VDD and VSS enter through the vertical M9 straps of the second pin table, which run over the full height of each
+arm. Inside the block the mesh continues on M8 at the same pitch, then on M7 (10.8 µm), M6 (4.32 µm), M5
+(2.16 µm) and the M1 and M2 cell rails (0.54 µm). The SoC grid must land its own M9 straps on the block's pins at
+their x positions, which change with a mirrored orientation, and must not place M8 over the L.
+
+The sign-off of ``route-2`` gives 89.2 mW at the activity of the workload run (the testbench run
+``test=workload``), 54.9 mW of it in the macros. The macro figure is their typical views plus the figures of the
+specification added for each instance, 5 mW for each ``fakeram_256x128``, 3 mW for each ``fakeram_256x64`` and
+1.5 mW for each ``fakeregfile_64x64`` (22 mW in all), so it is an estimate. At that power, with the SoC grid
+ideal at the M9 pins, the static drop is 0.93% of the supply on VDD and 0.92% on VSS (6.5 mV). The block's share
+of the SoC budget is 2% per rail, and the drop of the SoC grid adds to it.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Source
+     - Mean arrival at the registers, SS / FF
+   * - ``clk``
+     - south edge, x = 70.476 µm
+     - 983.04 MHz (1,017 ps)
+     - eight times the instance's own carrier sample rate of 122.88 MHz
+     - 355.8 / 218.0 ps
+   * - ``pclk``
+     - south edge, x = 237.996 µm
+     - 100 MHz (10 ns)
+     - the SoC's APB clock, shared by the four instances
+     - 98.3 / 57.9 ps
+
+The two clocks are asynchronous. Every crossing between them is inside the block and ends at a synchronizer or at
+a register that is loaded only after its synchronized request, so the SoC needs no constraint between ``clk`` and
+``pclk`` of one instance. The ``clk`` of an instance must be the clock of its estimator's stream and of the
+scheduler's request and result ports at the boundary, or a phase of it, because those budgets are synchronous.
+
+The mean arrivals are those from which the port budgets count. They were measured on the extracted design with
+the sign-off derates and a ``BUFx4_ASAP7_75t_L`` driving the clock pins, and they match the register clock
+arrivals of the sign-off run. The Liberty models already hold these insertion delays in their arcs.
+
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low and asynchronous at
+the pin, and each is synchronized inside the block, so it is asserted and released on an edge of its own clock.
+A pulse must last at least 1.5 periods of that clock, and the clock must run while the pin is low. The pins may
+be asserted at any time and released in either order, and what each reset does at the ports is given in the
+interface specification, section Resets.
+
+After power-up the SoC should proceed as follows:
+
+#. Assert both resets with both clocks running, and release them in either order.
+#. Wait until COMMIT reads 0, which shows that the default parameter set has reached the ``clk`` side. Software
+   may then write LAMBDA, SIGMA2 and POWER, write COMMIT, and poll COMMIT until it reads 0 again.
+#. Send a pool of 512 beats on the channel stream. STATUS shows the pool valid once its Gram build has ended,
+   and ``req_ready`` rises then.
+
+The scheduler should match results by tag and pool count. A result with ZERO, DUP, NEG or DOM set has rates that
+cannot be ranked against others, and SAT alone marks a layer at the top of the rate range.
+
+
+Port budgets
+------------
+
+Each port is registered in the block. The block was closed to the inside figures below, and the SoC must meet
+the outside delay in return, measured from the mean arrival of the port's clock at the block's registers (the
+figures under Clocks) and derated by 5% as the block was. Minimum outside delays are 0 in and out. An input must
+not change before the mean arrival, and an output does not change until 8 ps after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside delay, max
+     - Inside the block
+   * - channel stream
+     - ``ch_tvalid``, ``ch_tdata``, ``ch_tlast``, ``ch_tready``
+     - ``clk``
+     - 360 ps
+     - 627 ps
+   * - request and result
+     - ``req_*``, ``rsp_*``
+     - ``clk``
+     - 550 ps
+     - 437 ps
+   * - APB
+     - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     - 5 ns
+     - 4,970 ps
+   * - scan ports in functional mode
+     - ``scan_in``, ``scan_out``
+     - ``clk`` (chain 7: ``pclk``)
+     - 300 ps
+     - 687 ps (chain 7: 9,670 ps)
+
+The inside figure is the period less the outside delay and the 30 ps setup uncertainty. The block assumes that
+every input is driven by a ``BUFx4_ASAP7_75t_L`` or a stronger cell and that every output sees at most 5 fF
+outside the block. ``rst_n`` and ``presetn`` reach only the first stage of their synchronizers, within 500 ps of
+the pin, and need no timing from the SoC beyond the pulse width. ``scan_en`` and ``test_mode`` must be held at 0
+in functional operation.
+
+
+Scan
+----
+
+The block has eight scan chains, each in one clock domain and each with its own ``scan_in`` and ``scan_out``
+pin. Shift runs at 200 MHz on both clocks with ``scan_en`` and ``test_mode`` held at 1, and ``test_mode``
+bypasses the reset synchronizers, so the tester drives each domain's reset from its pin. In shift the scan ports
+have 1.0 ns outside delay against the 5 ns period, and the resets are bounded at 2.5 ns. The chains were shifted
+through the routed netlist of ``route-2`` by the scan shift simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Ports
+   * - 0 to 6
+     - ``clk``
+     - 1,833 or 1,834
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+   * - 7
+     - ``pclk``
+     - 312
+     - ``scan_in[7]``, ``scan_out[7]``
+
+The longest chain takes 1,834 shift cycles, 9.2 µs at 200 MHz.
+
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final ECO database of ``make signoff`` into ``build/handoff`` and reads
+each one back with the tool that uses it. It fails on any error of a tool or of a read-back. On ``route-2``'s
+database it took 26 minutes at two threads, in eight OpenROAD sessions run one after another, the largest of them
+3.3 GB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - File
+     - Contents
+     - Read back by
+   * - ``kellswater_gre.gds``
+     - the layout, a copy of the flow's GDS
+     - not read back by ``make handoff``
+   * - ``kellswater_gre.lef``
+     - abstract: the L outline, every signal pin on its edge and layer, VDD and VSS on M9, obstructions on M1 to
+       M8 over the L and none in the notch
+     - OpenROAD, which checks outline, pins and obstructions and links the block in a top netlist
+   * - ``kellswater_gre_SS.lib``, ``kellswater_gre_FF.lib``
+     - timing models in ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), arcs referred to ``clk`` and ``pclk``
+     - OpenROAD, which times the block's ports in that top netlist at both corners
+   * - ``kellswater_gre.v``
+     - the final netlist without taps, fillers and decaps
+     - OpenROAD's timer with the SPEF and the ``func`` SDC at SS and FF
+   * - ``kellswater_gre_physical.v``
+     - the final netlist with every cell and the supply connections
+     - OpenROAD's timer with the SPEF and the ``shift`` SDC at SS and FF
+   * - ``kellswater_gre.spef``
+     - parasitics of the routed design, for every corner
+     - in both timer runs, which require every driver with a load to be annotated
+   * - ``kellswater_gre_func.sdc``, ``kellswater_gre_shift.sdc``
+     - the block's constraints in each mode, as the sign-off reads them
+     - in the timer runs
+
+The read-back of ``route-2``'s views gave the following. The netlist, SPEF and SDC reproduce the sign-off's
+slack within 1 ps, except for hold in ``shift``, where the endpoint of the sign-off's worst hold path (the scan input of
+``gather/raw_imag[5]``, +9.7 ps at FF) is not timed as a hold endpoint. That difference is not resolved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read-back
+     - Result
+     - Sign-off of ``route-2``
+   * - LEF
+     - L outline, 414 signal pins on M4 and M5 on the outline, VDD and VSS on M9, obstructions of exactly the L
+       (39,728 µm²) on M1 to M8
+     - no counterpart
+   * - Liberty, SS and FF
+     - every data port timed in the top netlist, except ``paddr[1:0]``, which the block does not decode
+     - no counterpart
+   * - ``kellswater_gre.v``, SPEF, ``func``
+     - setup +17.3 ps and hold +18.6 ps at SS, setup +171.5 ps and hold +9.7 ps at FF
+     - +17.3, +18.6, +170.7 and +9.7 ps
+   * - ``kellswater_gre_physical.v``, SPEF, ``shift``
+     - setup +1,775.0 ps and hold +34.6 ps at SS, setup +2,085.0 ps and hold +12.6 ps at FF
+     - +1,775.0, +18.6, +2,085.0 and +9.7 ps
+
+In both netlist runs 490 drivers have no parasitics (492 with the physical cells), and none of them has a load.
+They are the tree's dummy loads, five leaf buffers without sinks and ``paddr[1:0]``.
+
+The views have these limits:
+
+* The SRAM macros have only a typical timing view. Sign-off used it at every corner with a 10% derate, and
+  figures that rest on it are estimates. No port path of the block passes through a macro, so the Liberty models
+  do not depend on it.
+* The GDS holds the macros as empty cells, because the kit's SRAMs have no layout. The SoC must merge the macro
+  layouts before its own DRC and LVS.
+* The Liberty models cover mode ``func`` at SS and FF only. Their arcs include the insertion delay but no OCV
+  derate and no clock uncertainty, which the SoC applies as for its own cells. Each output has one
+  clock-to-output arc, taken from the longest path at the model's corner, so hold at an output is checked
+  against that longest path, which is optimistic for hold.
+* The kit has one set of extraction rules, so one SPEF serves SS, TT and FF, and the corners differ only in the
+  cell libraries.
+* The SDC files give times in ps and capacitances in fF, as the project's constraints do. They refer the port
+  delays to one register's clock pin (``gram_build/result_q[156]`` for ``clk``, ``apb_regs.committed_power[7]``
+  for ``pclk``) whose arrival is within 0.1 ps of the mean at SS and at FF, as the sign-off did. They serve timing
+  with the netlist. With the Liberty models the SoC times against its own clocks, and the budgets count from the
+  mean arrivals under Clocks.
+
+The port arcs of the models are compared below with the port timing of the sign-off of ``route-2`` in mode
+``func``, setup at SS and hold at FF. The models' slack is their worst arc in each group with the budgets above
+applied from the mean arrivals under Clocks and the 5 fF load. An input's arc is its setup or hold constraint at
+``clk`` or ``pclk``, and an output's arc its clock-to-output delay. The models carry neither the 5% derates nor
+the sign-off's input driver, and their slack is 2 to 52 ps larger than the sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Worst arc of the model (ps)
+     - Slack from the model (ps)
+     - Slack in sign-off (ps)
+   * - stream inputs
+     - setup, SS
+     - 168.8
+     - 102.4
+     - 50.2
+   * - ``ch_tready``
+     - setup, SS
+     - 477.5
+     - 505.3
+     - 491.3
+   * - request inputs and ``rsp_ready``
+     - setup, SS
+     - 14.1
+     - 67.0
+     - 20.4
+   * - ``req_ready`` and result outputs
+     - setup, SS
+     - 607.5
+     - 185.3
+     - 168.1
+   * - APB inputs
+     - setup, SS
+     - 438.2
+     - 4,433.5
+     - 4,402.2
+   * - APB outputs
+     - setup, SS
+     - 240.2
+     - 4,828.1
+     - 4,825.9
+   * - ``scan_in``
+     - setup, SS
+     - 88.0
+     - 492.3
+     - 458.1
+   * - ``scan_out``
+     - setup, SS
+     - 645.7
+     - 397.2
+     - 377.3
+   * - stream inputs
+     - hold, FF
+     - 150.2
+     - 59.8
+     - 22.8
+   * - ``ch_tready``
+     - hold, FF
+     - 283.4
+     - 57.3
+     - 54.0
+   * - request inputs and ``rsp_ready``
+     - hold, FF
+     - 161.6
+     - 48.4
+     - 13.7
+   * - ``req_ready`` and result outputs
+     - hold, FF
+     - 283.8
+     - 57.8
+     - 51.1
+   * - APB inputs
+     - hold, FF
+     - 21.8
+     - 28.1
+     - 16.4
+   * - APB outputs
+     - hold, FF
+     - 116.0
+     - 50.1
+     - 42.2
+   * - ``scan_in``
+     - hold, FF
+     - 163.3
+     - 46.7
+     - 11.8
+   * - ``scan_out``
+     - hold, FF
+     - 244.1
+     - 83.6
+     - 76.6
+
+The SoC must apply its own derates to the block's arcs. Where it cannot, its margin must cover the differences
+above, which are largest on the stream and request inputs.
+
+
+Listed misses
+-------------
+
+Two misses of ``route-2`` stand in the project's pending list, and they are why the block is not signed off.
+
+* One clock pin (``reciprocal_unit/reciprocal[18]``) has a clock slew of 70.0 ps at TT against the limit of 60 ps.
+  It is an internal register and does not change the port timing.
+* The registers on the ``clk`` port paths arrive up to 39.4 ps from their mean arrival at SS (28.8 ps at FF),
+  against the plan's window of 30 ps. The sign-off's own window (50.85 ps) is met, and the port budgets above
+  were met with the real arrivals, which the Liberty models contain.

@@ -23,7 +23,8 @@ the present flow to GDS, with the threshold-swap ECO stage, and the whole sign-o
 modes (runs/route_2.rst). The design is **not signed off**. One clock pin is above the clock-slew limit at TT
 (70.0 ps against 60), and the project's clock report misses the plan's 30 ps port window at SS (39.4 ps). Both
 stand in signoff/pending. The run's verdict was SIGNOFF FAIL only because three pending rows from route-1 no
-longer had anything to excuse, and they are removed. runs/signoff.csv holds its figures.
+longer had anything to excuse, and they are removed. runs/signoff.csv holds its figures. The hand-off views of
+`make handoff` (doc/integration.rst) are built from route-2's database.
 
 Route-2's stages ran from one build folder in a separate checkout, synthesis to placement at four threads and
 the rest at eight; `make signoff` runs every stage at eight. The earlier run `route-1` and its ECO rounds are
@@ -101,6 +102,8 @@ signoff/kellswater_gre.toml` signs the block off.
 | `make signoff` | the flow from a clean checkout to GDS in `build/flow`, the threshold-swap ECO stage (`make eco`, variant `eco`), then `signoff run signoff/kellswater_gre.toml` whole with `--record` on its result, then the project's own checks: the scan shift simulation of the routed netlist, the four-state reset simulation, the SLVT share, the floorplan, utilization and scan targets, the clock report on the extracted design and the exception list at the lane accumulators |
 | `make place`, `make cts`, `make route`, `make finish` | the flow up to a stage |
 | `make eco`, `make do-eco` | the ECO stage on the routed database: `flow/eco.tcl` chooses threshold swaps for setup and slew, `flow/eco_apply.tcl` applies them to a copy and fails on any other change, then the flow's final report and GDS in the variant `eco` (`do-eco` without rebuilding the stages before it) |
+| `make handoff` | after `make signoff`, the hand-off views of the final ECO database in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlists with and without physical cells, SPEF, SDC of both modes), each read back by the tool that uses it; doc/integration.rst describes them |
+| `make pin-table` | regenerates the pin tables of doc/integration.rst (doc/integration_pins.rst) from the final database |
 | `make check-floorplan`, `make slvt-share`, `make accumulator-exceptions` | the project's own checks on the placed database |
 | `tests/scan/run.sh NETLIST CHAINS` | the scan shift simulation through every chain |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the bit-exact model |
