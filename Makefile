@@ -100,10 +100,22 @@ own-checks:
 	exit $$status
 
 # continuous integration: model tests, the four-state reset run, the bench with its mutants and coverage,
-# and the flow through global placement with its report checks. Global placement leaves repair buffers
-# unlegalized, some of them over the notch, so the placement checks read the legalized database.
-.PHONY: ci model-test xprop ci-signoff ci-flow
-ci: model-test xprop ci-signoff ci-flow
+# and the flow through global placement with its report checks. The checks run in the background beside
+# the flow, their output is kept in build/ci/checks.log and shown after the flow, and either failing
+# fails the target. They run niced, because synthesis is single-threaded and sets the length of the run.
+.PHONY: ci ci-checks model-test xprop ci-signoff ci-flow
+ci:
+	@mkdir -p build/ci
+	@nice -n 10 $(MAKE) --no-print-directory -k ci-checks > build/ci/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow_status=$$?; \
+	wait $$checks; checks_status=$$?; \
+	echo "model tests, four-state reset run and sign-off checks (build/ci/checks.log):"; \
+	cat build/ci/checks.log; \
+	if [ $$flow_status -ne 0 ]; then echo "FAIL ci-flow"; fi; \
+	if [ $$checks_status -ne 0 ]; then echo "FAIL ci-checks"; fi; \
+	[ $$flow_status -eq 0 ] && [ $$checks_status -eq 0 ]
+
+ci-checks: model-test xprop ci-signoff
 
 model-test:
 	python3 -m pytest -q model
@@ -111,14 +123,31 @@ model-test:
 xprop:
 	tests/xprop/run.sh
 
+# four cores, so that synthesis and placement keep theirs
 ci-signoff:
-	signoff run signoff/kellswater_gre.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/kellswater_gre.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# CI's flow ends in the early sign-off and the floorplan check, which read constraints, taps, the
+# floorplan and the scan flops but no slack, so it places for legality alone. The floorplan removes the
+# synthesis buffers instead of repairing setup, as the release flow does ahead of its timing-driven
+# placement. Global placement is neither timing- nor routability-driven, and the stage reports, the slew
+# repair of 3_4 and the setup repair and optimization before and in detailed placement are left out.
+# Steps 3_1 and 3_2 are replaced by a copy, because flow/pins.tcl places every pin and they only rewrite
+# the database. The stages go to the variant ci, so that no later release stage in the same folder starts
+# from them.
+CI_RESULTS = $(FLOW_WORK)/results/asap7/kellswater_gre/ci
+CI_REPORTS = $(FLOW_WORK)/reports/asap7/kellswater_gre/ci
+CI_LOGS = $(FLOW_WORK)/logs/asap7/kellswater_gre/ci
+CI_ORFS = $(ORFS) FLOW_VARIANT=ci
+ci-flow: NUM_CORES = 6
 
 ci-flow:
-	$(ORFS) synth
-	$(ORFS) do-floorplan
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	scripts/flow_reports $(LOGS) $(REPORTS)
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp
-	signoff run signoff/kellswater_gre.toml --early $(RESULTS)/3_5_place_dp.odb --out build/flow/signoff_early
-	scripts/check_floorplan $(RESULTS)/3_5_place_dp.odb
+	$(CI_ORFS) synth
+	$(CI_ORFS) SKIP_REPORT_METRICS=1 REMOVE_ABC_BUFFERS=1 do-floorplan
+	cp $(CI_RESULTS)/2_floorplan.odb $(CI_RESULTS)/3_2_place_iop.odb
+	$(CI_ORFS) SKIP_REPORT_METRICS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 do-3_3_place_gp
+	scripts/flow_reports $(CI_LOGS) $(CI_REPORTS)
+	cp $(CI_RESULTS)/3_3_place_gp.odb $(CI_RESULTS)/3_4_place_resized.odb
+	$(CI_ORFS) SKIP_REPORT_METRICS=1 PRE_DETAIL_PLACE_TCL= ENABLE_DPO=0 do-3_5_place_dp
+	signoff run signoff/kellswater_gre.toml --early $(CI_RESULTS)/3_5_place_dp.odb --out build/flow/signoff_early
+	scripts/check_floorplan $(CI_RESULTS)/3_5_place_dp.odb

@@ -71,8 +71,9 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
   of review R19, no case raises OVF, which remains a guard on the rounding of W and Z.
 - Review finding R18 (one exponent for D^-1 and Z costs strong users precision when a weak user sets it) stays
   open, because the requirements fix one exponent per matrix.
-- `make ci` takes about an hour on eight threads against an aim of 20 minutes, most of it in synthesis and
-  timing-driven global placement (61 minutes in a clean clone with an empty HOME).
+- `make ci` took 22.5 minutes in run ci-2 (empty build folder and HOME, six flow threads) against an aim of 20,
+  and 61 minutes before its placement was cut to what its checks read (runs/ci_time.rst). Synthesis, which is
+  the release flow's and single-threaded, takes 11 of the 22.5 minutes and the early sign-off 3.5.
 - `make signoff` from a clean checkout has not run to its end in one command. Route-2 ran the same stages and
   scripts from an empty build folder, at four threads up to placement and eight after.
 - In the tree of route-2 the port registers of the stream input arrive up to 45.7 ps after the mean at SS, and the
@@ -89,14 +90,14 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 
 The project needs the installed sign-off command `signoff` (version 1.6d was used), OpenROAD-flow-scripts with
 the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 12 or later,
-and Python 3 with NumPy. `pytest` and `docutils` are installed by `.ci/run`. Only SIGNOFF PASS from `signoff run
-signoff/kellswater_gre.toml` signs the block off.
+and Python 3 with NumPy. `.ci/run` installs Icarus Verilog and NumPy from the distribution and `pytest` and
+`docutils` with pip. Only SIGNOFF PASS from `signoff run signoff/kellswater_gre.toml` signs the block off.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, four-state reset simulation and `signoff run --only lock,design,bench,coverage,mutants` in the background, beside the flow through global placement with its checks, `signoff run --early` and `scripts/check_floorplan` on the legalized database. CI's flow (variant `ci`) places for legality alone, without timing-driven placement or repair |
 | `make signoff` | the flow from a clean checkout to GDS in `build/flow`, the threshold-swap ECO stage (`make eco`, variant `eco`), then `signoff run signoff/kellswater_gre.toml` whole with `--record` on its result, then the project's own checks: the scan shift simulation of the routed netlist, the four-state reset simulation, the SLVT share, the floorplan, utilization and scan targets, the clock report on the extracted design and the exception list at the lane accumulators |
 | `make place`, `make cts`, `make route`, `make finish` | the flow up to a stage |
 | `make eco`, `make do-eco` | the ECO stage on the routed database: `flow/eco.tcl` chooses threshold swaps for setup and slew, `flow/eco_apply.tcl` applies them to a copy and fails on any other change, then the flow's final report and GDS in the variant `eco` (`do-eco` without rebuilding the stages before it) |
