@@ -6,6 +6,12 @@ set ::env(SETUP_SLACK_MARGIN) 15
 set ::env(SLEW_MARGIN) 15
 set ::env(CAP_MARGIN) 10
 
+# The hold repair of this stage inserted one buffer at a time, each followed by a detailed placement of
+# the whole block, and had placed six in 45 minutes when run route-3 was stopped (hold was +0.08 ps at the
+# worst endpoint, 188 endpoints under the 15 ps margin). Hold margin is kept by the tree stage's repair,
+# and this stage mends only real misses.
+set ::env(HOLD_SLACK_MARGIN) 0
+
 # routing resources
 # In run route-1 global routing used 46.5% of M2 and 36.1% of M3 but 10.3% of M5 and 0.8% of M7, and the
 # first detailed-routing pass left 39,261 violations, most of them on M2, which took 9 iterations and
