@@ -77,5 +77,10 @@ export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
 
+# detailed route
+# the stock arguments, with a violation report after every iteration, so that the first iteration's
+# violations can be located
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 1
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/pre_final_report.tcl
