@@ -438,8 +438,9 @@ Memories
      - 48 of 64 in each (six slots)
 
 The two SRAMs are single-ported and have no write mask. The register file has one read and one write port and a
-write mask per bit. Read data appears the cycle after the read. The Liberty views are typical-only, with 218 ps
-from clock to read data and 50 ps of setup on inputs.
+write mask per bit. Each write to a working bank stores one entry, so its mask covers exactly one half of the word.
+Read data appears the cycle after the read. The Liberty views are typical-only, with 218 ps from clock to read data
+and 50 ps of setup on inputs.
 
 Channel store
 ~~~~~~~~~~~~~
@@ -597,7 +598,8 @@ reads on one macro each read brings one entry, so each of these entries takes tw
 wait for them. The last ``A`` entry reaches its bank 6 cycles after the last read. The context is offered 2 cycles
 later, and the X step starts in the cycle after it is taken. A group of mixed parity
 reads both macros and its gather ends up to 3 cycles sooner, so the mixed groups of the workload take 266 to 278
-cycles.
+cycles. In the fastest of them the reciprocals, not the gather, are the last to finish. The testbench fails the
+workload run unless its uncontended mixed groups span exactly 266 to 278 cycles.
 
 The lanes are busy about 176 cycles a group (X, W and Z steps). The gather and the rate unit overlap the groups on
 either side, so in a sustained stream one result leaves every 176 to 185 cycles, against the limit of 800/LANES =
@@ -605,7 +607,10 @@ either side, so in a sustained stream one result leaves every 176 to 185 cycles,
 400.
 
 A Gram build takes 9,216 cycles at four lanes and waits for the groups in flight, at most four, which can take about
-800 cycles. Requests wait for the build, so a request that meets a load is not uncontended (review R9). The
+800 cycles. With no group in flight, ``req_ready`` rises 9,236 cycles after the transfer of the last beat, which are
+the rounds and 20 cycles of ingest, lane and rounding pipeline, whatever the data. Every testbench run holds such a
+build to exactly 9,236 cycles. Requests wait for the build, so a request that meets a load is not uncontended
+(review R9). The
 case ``tests/cases/workload`` holds 64 groups for the sustained workload and then two groups of each parity. All 68
 are first sent one at a time, which gives ``latency_cycles``, and the 64 are then sent back to back on the same
 pool, which gives ``group_cycles``. The testbench fails if any of the four one-parity groups takes other than 281
@@ -877,7 +882,8 @@ What is measured where
        and latency_cycles the largest request-to-result time of an uncontended request. The run fails unless
        groups of both parities are among those timed.
    * - build time
-     - the testbench run ``test=reload``, from the last beat of a load to ``req_ready``
+     - every testbench run, from the last beat of a load with no group in flight to ``req_ready``, and
+       ``FIGURE build_cycles`` of ``test=workload``
    * - SLVT share
      - the project's threshold count on the netlist after synthesis, placement, clock tree and routing
    * - utilization of the L, keep-outs, pin sides, macro orientation, routing layers

@@ -345,6 +345,72 @@ and the number of results in all cases that carry it.
 
 """
 
+# answers to the survivors of the sign-off mutant draw
+README_MUTANTS = """
+Sign-off mutants
+----------------
+
+The mutant draw of the sign-off run on route-2 left three survivors in the full draw and four in the control draw.
+Each is answered below. A new check was shown to fail on a copy of the RTL in the build folder with the same
+change made by hand, and the run and message it gave are listed. Mutants 3, 27 and 104 change nothing that any
+input can reach at the ports, so they stay survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 35 35
+
+   * - Mutant
+     - Change
+     - Why no run saw it
+     - Answer
+   * - 3 (all)
+     - ``request.in_flight[2]`` keeps its old value when ``req_valid`` is high
+     - The next count differs only when ``in_flight`` less ``result_valid`` is 7. ``in_flight`` counts groups
+       between acceptance and the rate unit's result, so it never exceeds the four result slots.
+     - Not reachable. Every run fails when more than four groups are accepted and not yet taken at the port,
+       which bounds ``in_flight`` at 4. That check holds on the RTL and cannot fire on this mutant.
+   * - 15 (all)
+     - a low-half write to bank 0 writes both halves
+     - The gather's pair order and the lanes' pass order write the low half of every word before its high half,
+       so the extra copy is always overwritten before it is read.
+     - The register-file model (``tb/models/fakeregfile_64x64.sv``) fails any write whose mask is not exactly one
+       half. Copy: ``test=workload`` stops at 10,494 ns, write mask ``ffffffffffffffff`` at word 1.
+   * - 27 (all)
+     - ``rate_unit.edge_alpha[2]`` is 1 after the group's first cycle
+     - The overflow test of alpha then misses λz from 8 to 16 that bit 27 does not catch, and for fZ ≤ -4 a
+       nonzero λ·zr. By Cauchy-Schwarz λz stays below 16/7, and with λ > 0 the entries of X stay below 2^7, which
+       keeps fZ at -3 or above.
+     - Not reachable. The model test ``test_alpha_stays_inside_its_clamp`` checks both bounds on pools of weak,
+       zero, full-scale and collinear users with λ up to 2^32 - 1. The testbench sees only ports and cannot
+       observe alpha.
+   * - 93 (control)
+     - ``response.queue[2]`` follows ``result_data`` except in the cycle it is written
+     - The queue tail then holds the result without its last layer for one cycle after the fourth result
+       arrives, and is read only if the head is taken in exactly that cycle.
+     - ``test=backpressure`` ends by timing four back-to-back groups with ``rsp_ready`` high and sending them again
+       with ``rsp_ready`` low except in the cycle in which the fourth result arrives (about 2,000 cycles, 2 µs
+       simulated). Copy: request 3 of ``workload`` gives rate 7 ``000`` and sum ``1aa3`` against ``4bb`` and
+       ``1f5e``.
+   * - 104 (control)
+     - ``gram_build.diagonal_or`` also takes every off-diagonal and pass value
+     - The register is read only when the last diagonal leaves the rounding pipeline. Before that only
+       diagonals and zeros pass stage 1, and the next build clears it.
+     - Not reachable. The sign-off run confirms that every run passes with it.
+   * - 105 (control)
+     - ``reciprocal_unit.normalized`` is read inverted
+     - The flag toggles until the eighth diagonal, so the divider may start one cycle late, and it then
+       restarts every nine cycles on the same data. Only groups whose reciprocals finish after the gather
+       show it, as one more cycle of latency (266 becomes 267).
+     - ``test=workload`` fails unless its uncontended mixed groups span exactly 266 to 278 cycles. Copy: 267 to
+       278.
+   * - 106 (control)
+     - ``gram_build.base[1]`` is read as 0
+     - Rows whose first column is 2 or 3 mod 4 start two columns early. The extra products land in lower-triangle
+       words that no gather reads and in the diagonal store after its pass, so only the build time changes.
+     - Every run fails unless ``req_ready`` rises exactly 9,236 cycles after the last beat of a load with no
+       group in flight (17 builds in the ten runs). Copy: 9,238.
+"""
+
 
 def rst_table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
@@ -365,7 +431,8 @@ def readme(results):
     return (README_TOP.format(command=COMMAND)
             + rst_table(("Case", "N", "e_pool", "Contents"), case_rows)
             + README_FLAGS
-            + rst_table(("Flag", "First seen", "Results"), flag_rows))
+            + rst_table(("Flag", "First seen", "Results"), flag_rows)
+            + README_MUTANTS)
 
 
 # files

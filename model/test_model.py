@@ -163,3 +163,38 @@ def test_regenerated_cases_are_identical(tmp_path):
     assert generated == committed
     for path in generated:
         assert (tmp_path / path).read_bytes() == (CASES_DIR / path).read_bytes(), str(path)
+
+
+# Pools with weak, zero, full-scale and collinear users under lambda from 1 to the largest register value.
+# By Cauchy-Schwarz (X^2)_kk < 7 and lambda z_kk < 16/7, so alpha stays below its clamp at lambda z = 8,
+# and with lambda above 0 the entries of X stay below 2^7, which keeps fZ at -3 or above. The rate unit
+# finds alpha's overflow from fZ + 3 and relies on both.
+def stress_pool(rng, kind):
+    channel = []
+    for u in range(gre.USERS):
+        if kind == "collinear" and u % 4 != 0:
+            scale = rng.choice([1, -1])
+            channel.append([(scale * i, scale * q) for i, q in channel[u - u % 4]])
+            continue
+        if u % 8 == 5:
+            channel.append([(0, 0)] * gre.ANTENNAS)
+            continue
+        bits = 15 if u % 8 == 0 else rng.randrange(0, 15)
+        if kind == "weak" and u % 8 != 0:
+            bits = rng.randrange(0, 4)
+        limit = (1 << bits) - 1
+        channel.append([(rng.randint(-limit - 1, limit), rng.randint(-limit - 1, limit)) for _ in range(gre.ANTENNAS)])
+    return gre.build_pool(channel)
+
+
+@pytest.mark.parametrize("kind, seed", [("spread", 11), ("weak", 12), ("collinear", 13)])
+def test_alpha_stays_inside_its_clamp(kind, seed):
+    rng = random.Random(seed)
+    pool = stress_pool(rng, kind)
+    for _ in range(60):
+        users = [rng.choice([0, 5, 8, 13, rng.randrange(gre.USERS)]) for _ in range(gre.GROUP_USERS)]
+        lambda_raw = rng.choice([1, 1 << pool.e_pool, rng.randrange(1 << 20), rng.randrange(1 << 32), (1 << 32) - 1])
+        group = gre.evaluate_group(pool, users, 0, lambda_raw, 1 << 16, 256)
+        for k, layer in enumerate(group.layers):
+            assert abs(layer.alpha) < (1 << 27) - 1, (users, lambda_raw, k)
+            assert group.lamA == 0 or group.zr[k] == 0 or group.fZ >= -3, (users, lambda_raw, k, group.fZ)

@@ -12,6 +12,13 @@ module kellswater_gre_tb;
   // cycle budget of an uncontended one-parity group at four lanes, held exactly because the timing is deterministic
   localparam int ONE_PARITY_LATENCY = 281;
 
+  // the uncontended groups of mixed parity in the workload case span exactly this range
+  localparam int MIXED_LATENCY_FASTEST = 266;
+  localparam int MIXED_LATENCY_SLOWEST = 278;
+
+  // a build with no group in flight, from the last beat to req_ready; the data does not change it
+  localparam int BUILD_LATENCY = 9236;
+
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam real PCLK_PHASE_NS = 3.7183;
   localparam real WATCHDOG_NS = 250000.0;
@@ -304,9 +311,14 @@ module kellswater_gre_tb;
   bit rsp_waiting = 1'b0;
   logic [127:0] rsp_held = '0;
   longint latency_max = 0;
+  longint mixed_latency_min = 1000;
+  longint mixed_latency_max = 0;
   int uncontended_parity [2] = '{0, 0};
   bit budget_checked = 1'b0;
+  bit build_timed = 1'b0;
+  bit build_ready_fell = 1'b0;
   longint take_cycles [$];
+  longint last_result_cycle = 0;
 
   function automatic int pools_loaded();
     return pool_slot.size() - 1;
@@ -399,6 +411,7 @@ module kellswater_gre_tb;
     end
     in_flight.push_back(group);
     accepted_total++;
+    build_timed = 1'b0;
     if (in_flight.size() > RESULT_SLOTS) begin
       fail($sformatf("%0d groups accepted and not taken, the result slots hold %0d", in_flight.size(), RESULT_SLOTS));
     end
@@ -415,6 +428,7 @@ module kellswater_gre_tb;
     taken_total++;
     taken_since_reset++;
     take_cycles.push_back(cycle);
+    last_result_cycle = head_first_cycle;
     if (group.uncontended && head_first_cycle - group.accept_cycle > latency_max) begin
       latency_max = head_first_cycle - group.accept_cycle;
     end
@@ -424,6 +438,10 @@ module kellswater_gre_tb;
     where = $sformatf("result of %s request %0d%s (tag %02h, pool %0d)", case_name[group.slot], group.index,
                       group.rotation == 0 ? "" : $sformatf(" rotated by %0d", group.rotation),
                       group.data[RSP_TAG_LSB +: 8], group.data[RSP_POOL_LSB +: 2]);
+    if (budget_checked && group.uncontended && group_parity(case_request[group.slot][group.index][39:0]) < 0) begin
+      if (head_first_cycle - group.accept_cycle < mixed_latency_min) mixed_latency_min = head_first_cycle - group.accept_cycle;
+      if (head_first_cycle - group.accept_cycle > mixed_latency_max) mixed_latency_max = head_first_cycle - group.accept_cycle;
+    end
     if (budget_checked && group.uncontended && group_parity(case_request[group.slot][group.index][39:0]) >= 0
         && head_first_cycle - group.accept_cycle != ONE_PARITY_LATENCY) begin
       fail($sformatf("%s: %0d cycles from request to result with all users of one parity, the cycle budget is %0d",
@@ -458,6 +476,8 @@ module kellswater_gre_tb;
       req_hold_from = cycle + SETTLE_CYCLES;
       req_hold_until = cycle + BUILD_CYCLES_MIN;
       groups_at_last_beat = in_flight.size();
+      build_timed = in_flight.size() == 0;
+      build_ready_fell = 1'b0;
     end else if (load_beat == LOAD_BEATS - 1 || ch_tlast) begin
       load_beat = 0;
       tlast_errors++;
@@ -489,6 +509,16 @@ module kellswater_gre_tb;
         fail($sformatf("req_ready high %0d cycles after a completed load, before its build of %0d cycles can end",
                        cycle - last_good_beat, BUILD_CYCLES_MIN));
         req_hold_until = -1;
+      end
+
+      // req_ready may stay up for a few cycles after the last beat, so the build ends at its next rise
+      if (build_timed && !req_ready) build_ready_fell = 1'b1;
+      if (build_timed && build_ready_fell && req_ready) begin
+        if (cycle - last_good_beat != BUILD_LATENCY) begin
+          fail($sformatf("req_ready rose %0d cycles after the last beat of a load with no group in flight, the build takes %0d",
+                         cycle - last_good_beat, BUILD_LATENCY));
+        end
+        build_timed = 1'b0;
       end
 
       if (ch_tvalid && ch_tready) stream_beat();
@@ -545,6 +575,7 @@ module kellswater_gre_tb;
       last_good_beat = -100000;
       ch_hold_until = -1;
       req_hold_until = -1;
+      build_timed = 1'b0;
       head_seen = 1'b0;
       rsp_waiting = 1'b0;
       taken_since_reset = 0;
@@ -610,8 +641,11 @@ module kellswater_gre_tb;
   // result back-pressure, in percent of cycles with rsp_ready high
   int rsp_ready_percent = 100;
 
+  // a single take at this cycle, whatever the percentage
+  longint rsp_take_cycle = -1;
+
   always @(posedge clk) begin
-    rsp_ready <= ($urandom % 100) < rsp_ready_percent;
+    rsp_ready <= ($urandom % 100) < rsp_ready_percent || cycle + 1 == rsp_take_cycle;
   end
 
   // apb master
@@ -1022,6 +1056,10 @@ module kellswater_gre_tb;
     if (lanes != LANES) fail($sformatf("STATUS[15:8] reads %0d lanes, the design has %0d", lanes, LANES));
     if (group_cycles * lanes > 800) fail($sformatf("%0d cycles a group at %0d lanes, the limit is 800/lanes", group_cycles, lanes));
     if (latency_max > 300) fail($sformatf("uncontended latency of %0d cycles, the limit is 300", latency_max));
+    if (mixed_latency_min != MIXED_LATENCY_FASTEST || mixed_latency_max != MIXED_LATENCY_SLOWEST) begin
+      fail($sformatf("uncontended groups of mixed parity took %0d to %0d cycles, the cycle budget gives %0d to %0d",
+                     mixed_latency_min, mixed_latency_max, MIXED_LATENCY_FASTEST, MIXED_LATENCY_SLOWEST));
+    end
   endtask
 
   task automatic run_reset_clk();
@@ -1384,6 +1422,8 @@ module kellswater_gre_tb;
   task automatic run_backpressure();
     int count;
     int taken;
+    longint first_accept;
+    longint arrival;
 
     read_case(0, "workload");
     count = case_requests[0];
@@ -1412,6 +1452,27 @@ module kellswater_gre_tb;
     drain();
     if (taken_total != count) fail($sformatf("%0d results for %0d requests", taken_total, count));
     expect_groups(count);
+
+    // head taken in the cycle after the fourth result joins the queue behind three others.
+    // four back-to-back groups are timed first with rsp_ready high, and are then sent again
+    // with rsp_ready low but for one cycle, the one in which the fourth result arrives.
+    send(0, 0, RESULT_SLOTS);
+    first_accept = in_flight[0].accept_cycle;
+    drain();
+    arrival = last_result_cycle - first_accept;
+
+    rsp_ready_percent = 0;
+    send(0, 0, RESULT_SLOTS);
+    first_accept = in_flight[0].accept_cycle;
+    rsp_take_cycle = first_accept + arrival;
+    taken = taken_total;
+    while (cycle <= rsp_take_cycle + 1) @(posedge clk);
+    if (taken_total != taken + 1) fail($sformatf("%0d results taken at the single take of cycle %0d, expected 1", taken_total - taken, rsp_take_cycle));
+    if (in_flight.size() != RESULT_SLOTS - 1) fail($sformatf("%0d results waiting after the single take, expected %0d", in_flight.size(), RESULT_SLOTS - 1));
+    rsp_take_cycle = -1;
+    rsp_ready_percent = 100;
+    drain();
+    expect_groups(count + 2 * RESULT_SLOTS);
   endtask
 
   task automatic run_apb();

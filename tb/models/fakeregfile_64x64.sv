@@ -25,4 +25,12 @@ module fakeregfile_64x64 (
     end
   end
 
+  // the block writes one 32-bit entry at a time, so a mask that is not one whole half is a fault
+  // even when the other half is written again before it is read
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1 && wmask_in !== {{32{1'b1}}, 32'd0} && wmask_in !== {32'd0, {32{1'b1}}}) begin
+      $error("fakeregfile_64x64: write mask %016h at word %0d is not one half of the word", wmask_in, waddr_in);
+    end
+  end
+
 endmodule
