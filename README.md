@@ -45,7 +45,7 @@ recorded in runs/route_1.rst and runs/eco_1.rst.
 | Signal slew and capacitance | Liberty limits | met in both modes at SS, TT and FF (worst 317.7 ps) | route-2, sign-off |
 | Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions on route-2 |
 | Scan shift through all 8 chains | passes | passes on the routed netlist (1,833 or 1,834 flops per `clk` chain, 312 on `pclk`) | tests/scan on route-2 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 / 16 | sign-off mutants, route-2 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | `signoff run --only bench,mutants` on the present testbench (route-2's sign-off, on the earlier testbench: 27 / 16) |
 | Coverage (lines / branches) | 90% / 90% | 99.2% / 96.9% | sign-off coverage |
 | Static IR drop per rail | 2% | 0.93% on VDD and 0.92% on VSS (6.5 mV; workload activity and the macro powers of the limits, 89.2 mW) | route-2, sign-off |
 | DRC, LVS, routing | clean | DRC clean on the 111 of 551 windows that the deck sampled, LVS clean, no open, short or rule violation; the antenna check is not applicable (the kit has no antenna rules) | route-2, sign-off |
@@ -80,11 +80,12 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 - In the tree of route-2 the port registers of the stream input arrive up to 45.7 ps after the mean at SS, and the
   port-register move found no nearer leaf within reach. A step that gives late port registers a leaf of their own
   was tried on that database (37.2 ps, and a hold miss of 19.6 ps for the repair to mend) and is not in the flow.
-- Mutants that survive the sign-off draw on the present RTL: 3, 15 and 27 of the full draw, and 93, 104, 105 and
-  106 of the control draw (route-2). Mutants 3 and 15 change states that no allowed input reaches (seven groups in
-  flight where four slots allow four, and a bank half that is always written again before it is read). Mutant 27
-  (``rate_unit.edge_alpha[2]`` stuck at 1 under ``start``) and the four control survivors are not yet studied, and
-  have no better test yet. The draw changed with the RTL change, so route-1's survivors 26 and 29 are no longer in it.
+- Mutants 3 and 27 of the full draw and 104 of the control draw survive. Each changes a state that no legal
+  input reaches or that no port shows (seven groups in flight where four slots allow four, the alpha overflow
+  test, which needs lambda z of 16 where it stays below 16/7, and an OR of diagonals that is read before the
+  changed value can reach it), as tests/cases/README.rst argues, section Sign-off mutants. For 3 the testbench
+  fails any run with more than four groups in flight, for 27 a model test checks the two bounds, and 104 rests on
+  the argument alone. Mutants 15, 93, 105 and 106 are now caught by new checks of the testbench.
 - The hold repair after the tree inserted 4,469 buffers on route-2 (6,993 on route-1), mostly on scan shift paths.
 
 ## Tools
