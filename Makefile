@@ -20,8 +20,13 @@ place: floorplan
 	$(ORFS) place
 cts: place
 	$(ORFS) cts
+# Detailed routing holds most of the block in memory whatever the thread count (38.6 GB at eight
+# threads in route-2, 41.4 GB at twelve in route-1, on a 47 GB machine), so it gets twelve threads and
+# the stages before and after it eight.
+DRT_CORES ?= 12
 route: cts
-	$(ORFS) route
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(DRT_CORES) route
 finish: route
 	$(ORFS) finish
 flow-clean:
