@@ -106,6 +106,9 @@ and Python 3 with NumPy. `.ci/run` installs Icarus Verilog and NumPy from the di
 | `make handoff` | after `make signoff`, the hand-off views of the final ECO database in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlists with and without physical cells, SPEF, SDC of both modes), each read back by the tool that uses it; doc/integration.rst describes them |
 | `make pin-table` | regenerates the pin tables of doc/integration.rst (doc/integration_pins.rst) from the final database |
 | `make check-floorplan`, `make slvt-share`, `make accumulator-exceptions` | the project's own checks on the placed database |
+| `make worst-endpoints`, `make placed-units` | the 20 worst setup endpoints at SS and hold endpoints at FF of the final database in both modes, grouped by unit pair, and a picture of the placed database coloured by unit |
+| `scripts/stage_times LOG_DIR...` | elapsed time and peak memory of every flow step from its log |
+| `scripts/lane_synthesis LANES` | synthesis of a copy of the RTL at another lane count, in its own build folder |
 | `tests/scan/run.sh NETLIST CHAINS` | the scan shift simulation through every chain |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the bit-exact model |
 
