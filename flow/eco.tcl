@@ -125,6 +125,8 @@ proc slowest_flavor {master_name} {
 
 set slowed 0
 for {set round 0} {$round < 4} {incr round} {
+  # the swaps before change the timing graph, and paths found on a stale graph crashed the timer
+  report_worst_slack -min -digits 1
   set candidates {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 2.0] {
     foreach point [get_property $path_end points] {
