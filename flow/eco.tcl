@@ -86,23 +86,24 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 set swapped 0
-set drivers {}
+set drivers [dict create]
 foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
   set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
   if {$net eq ""} continue
   foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
-    lappend drivers [[sta::sta_to_db_pin $pin] getInst]
+    dict set drivers [[sta::sta_to_db_pin $pin] getInst] [get_cells -of_objects $pin]
   }
 }
-foreach inst [lsort -unique $drivers] {
+# replace_cell keeps the timer's graph in step, which a swap in the database alone does not
+dict for {inst cell} $drivers {
   set master [fastest_flavor [[$inst getMaster] getName]]
   if {$master ne ""} {
-    $inst swapMaster $master
+    replace_cell $cell [$master getName]
     incr swapped
   }
 }
-utl::info FLW 981 "[llength [lsort -unique $drivers]] drivers of nets above the slew limit, $swapped swapped to a faster flavor"
+utl::info FLW 981 "[dict size $drivers] drivers of nets above the slew limit, $swapped swapped to a faster flavor"
 
 # hold: the cells of every path within 2 ps of its hold limit go to their slowest flavor, where the
 # setup slack through the cell is above 30 ps. Route-3's global-route repair kept no hold margin, and
@@ -125,24 +126,25 @@ proc slowest_flavor {master_name} {
 
 set slowed 0
 for {set round 0} {$round < 4} {incr round} {
-  # the swaps before change the timing graph, and paths found on a stale graph crashed the timer
+  # timing up to date before the paths are read
   report_worst_slack -min -digits 1
-  set candidates {}
+  set candidates [dict create]
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 2.0] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set cell [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell]
       if {[[$inst getMaster] isSequential]} continue
       if {[get_property $pin slack_max] < 30.0} continue
-      lappend candidates $inst
+      dict set candidates $inst $cell
     }
   }
   set changed 0
-  foreach inst [lsort -unique $candidates] {
+  dict for {inst cell} $candidates {
     set master [slowest_flavor [[$inst getMaster] getName]]
     if {$master ne ""} {
-      $inst swapMaster $master
+      replace_cell $cell [$master getName]
       incr changed
     }
   }
