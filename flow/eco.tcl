@@ -105,54 +105,6 @@ dict for {inst cell} $drivers {
 }
 utl::info FLW 981 "[dict size $drivers] drivers of nets above the slew limit, $swapped swapped to a faster flavor"
 
-# hold: the cells of every path within 2 ps of its hold limit go to their slowest flavor, where the
-# setup slack through the cell is above 30 ps. Route-3's global-route repair kept no hold margin, and
-# the stream input's port paths came out 1.9 ps short at FF, their capture leaves being late.
-proc slowest_flavor {master_name} {
-  if {![regexp {^(\w+)_ASAP7_75t_(L|R|SL)$} $master_name -> cell flavor]} {
-    return ""
-  }
-  foreach candidate {R L SL} {
-    if {$candidate eq $flavor} {
-      return ""
-    }
-    set master [[ord::get_db] findMaster "${cell}_ASAP7_75t_$candidate"]
-    if {$master ne "NULL"} {
-      return $master
-    }
-  }
-  return ""
-}
-
-set slowed 0
-for {set round 0} {$round < 4} {incr round} {
-  # timing up to date before the paths are read
-  report_worst_slack -min -digits 1
-  set candidates [dict create]
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 2.0] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-      set cell [get_cells -of_objects $pin]
-      set inst [sta::sta_to_db_inst $cell]
-      if {[[$inst getMaster] isSequential]} continue
-      if {[get_property $pin slack_max] < 30.0} continue
-      dict set candidates $inst $cell
-    }
-  }
-  set changed 0
-  dict for {inst cell} $candidates {
-    set master [slowest_flavor [[$inst getMaster] getName]]
-    if {$master ne ""} {
-      replace_cell $cell [$master getName]
-      incr changed
-    }
-  }
-  incr slowed $changed
-  if {$changed == 0} break
-}
-utl::info FLW 980 "$slowed cells on paths near the hold limit swapped to a slower flavor"
-
 # the swaps, for flow/eco_apply.tcl
 set swaps [open $::env(RESULTS_DIR)/eco_swaps.txt w]
 set count 0
