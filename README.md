@@ -77,16 +77,25 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
   the release flow's and single-threaded, takes 11 of the 22.5 minutes and the early sign-off 3.5.
 - `make signoff` from a clean checkout has not run to its end in one command. Route-2 ran the same stages and
   scripts from an empty build folder, at four threads up to placement and eight after.
-- In the tree of route-2 the port registers of the stream input arrive up to 45.7 ps after the mean at SS, and the
-  port-register move found no nearer leaf within reach. A step that gives late port registers a leaf of their own
-  was tried on that database (37.2 ps, and a hold miss of 19.6 ps for the repair to mend) and is not in the flow.
+- The tree stage now balances the builder's tree leaf by leaf and walks the scan chains again in leaf order
+  (runs/cts_2.rst). On route-2's placement (run route-3) skew at SS fell from 108.8 to 50.3 ps and the port
+  registers from +46.8 to +25.8 ps around the mean, at placement estimates, and the hold buffers of the tree
+  stage from 4,469 to 2,014. The trunk is still the builder's and not one planned from the floorplan, and the
+  stream input's gated subtree stays about 22 ps late. A step for whole gated subtrees made skew worse (run
+  cts-3) and is not in the flow.
 - Mutants 3 and 27 of the full draw and 104 of the control draw survive. Each changes a state that no legal
   input reaches or that no port shows (seven groups in flight where four slots allow four, the alpha overflow
   test, which needs lambda z of 16 where it stays below 16/7, and an OR of diagonals that is read before the
   changed value can reach it), as tests/cases/README.rst argues, section Sign-off mutants. For 3 the testbench
   fails any run with more than four groups in flight, for 27 a model test checks the two bounds, and 104 rests on
   the argument alone. Mutants 15, 93, 105 and 106 are now caught by new checks of the testbench.
-- The hold repair after the tree inserted 4,469 buffers on route-2 (6,993 on route-1), mostly on scan shift paths.
+- Route-3's global-route stage keeps no hold margin, because its hold repair with the 15 ps margin placed one
+  buffer per detailed placement of the whole block (six in 45 minutes). Its routed design reads hold -3.8 ps at
+  FF in the flow's final report on the stream input's port paths, and a hold step in the ECO stage stopped the
+  timer (runs/route_3.rst).
+- Placement spreads the rate unit over three areas and puts lanes 0 to 2 away from their working banks, against
+  the plan's regions (runs/placed_units.png, runs/route_2_paths.rst). The worst setup paths run from the lanes
+  to the gather and the banks, and the violations of the detailed route lie in the middle of the block.
 
 ## Tools
 
