@@ -4,7 +4,9 @@ Run route-3: the balanced tree and reordered chains on route-2's placement
 Run route-3 takes route-2's placed database (``3_place.odb``, the same RTL and the flow up to placement
 unchanged) through the tree stage with the leaf balancing and the scan reorder of run cts-2
 (runs/cts_2.rst), and then through global and detailed routing, the ECO stage and the whole sign-off. It ran in
-its own checkout and build folder, at eight threads except where a stage names another count.
+its own checkout and build folder, at eight threads except where a stage names another count. The tree stage
+ran from commit 843cbb8, global routing from c752890, detailed routing from 8d8ff9b, and the ECO stage and the
+sign-off from 8b41696, each of which changed only the stage that it names.
 
 Tree stage
 ----------

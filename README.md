@@ -10,46 +10,45 @@ the SoC places four of them, one for each 100 MHz carrier.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed database of run `route-2` after its ECO stage (runs/route_2.rst): the L outline with the channel
-estimator's notch at the northeast, the channel store against the north edge of the northwest arm, the working
-banks along the south edge of the elbow and the Gram store in the southeast arm.
+The picture is the routed database of run `route-3` after its ECO stage (runs/route_3.rst): the L outline with the
+channel estimator's notch at the northeast, the channel store against the north edge of the northwest arm, the
+working banks along the south edge of the elbow and the Gram store in the southeast arm.
 
 ## Status
 
 The RTL was frozen at commit dd74c83 (specification, section RTL freeze), and changed once since, with its reason
-in the specification's list of changes after the freeze: the reciprocal unit's divider stages are packed arrays,
-so that synthesis keeps their names for the sign-off comparison with the RTL. Run `route-2` took that RTL through
-the present flow to GDS, with the threshold-swap ECO stage, and the whole sign-off ran on its database in both
-modes (runs/route_2.rst). The design is **not signed off**. One clock pin is above the clock-slew limit at TT
-(70.0 ps against 60), and the project's clock report misses the plan's 30 ps port window at SS (39.4 ps). Both
-stand in signoff/pending. The run's verdict was SIGNOFF FAIL only because three pending rows from route-1 no
-longer had anything to excuse, and they are removed. runs/signoff.csv holds its figures. The hand-off views of
-`make handoff` (doc/integration.rst) are built from route-2's database.
-
-Route-2's stages ran from one build folder in a separate checkout, synthesis to placement at four threads and
-the rest at eight; `make signoff` runs every stage at eight. The earlier run `route-1` and its ECO rounds are
-recorded in runs/route_1.rst and runs/eco_1.rst.
+in the specification's list of changes after the freeze. The block is **not signed off**. The latest routed run,
+`route-3`, took route-2's placed database through the present tree stage (leaf balancing and leaf-ordered scan
+chains), routing, the ECO stage and the whole sign-off in its own checkout: the tree stage from commit 843cbb8,
+global routing from c752890, detailed routing from 8d8ff9b, and the ECO stage and sign-off from 8b41696
+(runs/route_3.rst). Its verdict was SIGNOFF FAIL with 26 checks passed. The
+clocks check failed only on route-2's pending row for a clock pin that is no longer over the limit, and that row
+is removed. The electrical check failed at FF on 34 pins above the 320 ps slew limit (worst 333.2 ps) and one pin
+0.09 fF above its capacitance limit, and the project's clock report misses the plan's 30 ps port window at SS
+(33.2 ps). These three stand in signoff/pending. runs/signoff.csv holds the run's figures. The hand-off views of
+`make handoff` (doc/integration.rst) were built from route-2's database and have not been rebuilt from route-3's.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV), `func`, extracted | 1.017 ns | +17.3 ps worst setup slack at SS, +121.3 ps at TT, +170.7 ps at FF | route-2, sign-off |
-| Hold, both modes, extracted | met | +9.7 ps at FF, +14.1 ps at TT, +18.6 ps at SS | route-2, sign-off |
+| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV), `func`, extracted | 1.017 ns | +12.0 ps worst setup slack at SS, +117.6 ps at TT, +170.1 ps at FF | route-3, sign-off |
+| Hold, both modes, extracted | met | +2.3 ps at FF, +11.6 ps at TT, +24.1 ps at SS | route-3, sign-off |
 | Throughput, group_cycles x lanes | at most 800 | 180 x 4 = 720 | bench test=workload |
-| Latency of an uncontended request | at most 300 cycles | 281 cycles, the groups of one parity (all others 266 to 278) | bench test=workload |
-| Gram build | (9,216 cycles planned) | 9,236 cycles | bench test=workload |
-| Cells | 124,800 at synthesis (first estimate 48,000), synthesis at most 144,000 | 124,789 synthesized; 132,845 standard cells routed, besides 5,494 taps and 147,042 fill cells | route-2 |
-| Starting utilization of the L | 54% | 54.6% (scripts/check_floorplan) | route-2 |
-| SLVT share | at most 35% | 15.2% | scripts/slvt_share on route-2 |
-| Port registers around the mean clock arrival | within 30 ps | 39.4 ps at SS and 28.8 ps at FF in the clock report on the extracted design; 37.9 ps in sign-off's port skew (limit 50.85 ps); insertion 380 ps and skew 99.5 ps at SS | route-2 |
-| Clock slew at TT | at most 60 ps | 70.0 ps at one of 13,148 pins (`reciprocal_unit/reciprocal[18]`) | route-2, sign-off |
-| Signal slew and capacitance | Liberty limits | met in both modes at SS, TT and FF (worst 317.7 ps) | route-2, sign-off |
-| Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions on route-2 |
-| Scan shift through all 8 chains | passes | passes on the routed netlist (1,833 or 1,834 flops per `clk` chain, 312 on `pclk`) | tests/scan on route-2 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | `signoff run --only bench,mutants` on the present testbench (route-2's sign-off, on the earlier testbench: 27 / 16) |
-| Coverage (lines / branches) | 90% / 90% | 99.2% / 96.9% | sign-off coverage |
-| Static IR drop per rail | 2% | 0.93% on VDD and 0.92% on VSS (6.5 mV; workload activity and the macro powers of the limits, 89.2 mW) | route-2, sign-off |
-| DRC, LVS, routing | clean | DRC clean on the 111 of 551 windows that the deck sampled, LVS clean, no open, short or rule violation; the antenna check is not applicable (the kit has no antenna rules) | route-2, sign-off |
-| Final netlist against the RTL | equal | every register, output and macro input proved or matched | route-2, sign-off |
+| Latency of an uncontended request | at most 300 cycles | 281 cycles, the groups of one parity (mixed groups 266 to 278) | bench test=workload |
+| Gram build | (9,216 cycles planned) | 9,236 cycles | bench, every run |
+| Cells | 124,800 at synthesis (first estimate 48,000), synthesis at most 144,000 | 124,781 synthesized; 127,415 standard cells placed after routing | route-3 |
+| Starting utilization of the L | 54% | 54.6% (scripts/check_floorplan) | route-3 |
+| SLVT share | at most 35% | 15.9% | scripts/slvt_share on route-3 |
+| Port registers around the mean clock arrival | within 30 ps | 33.2 ps at SS and 18.5 ps at FF in the clock report on the extracted design; 32.3 ps in sign-off's port skew (limit 50.85 ps) | route-3 |
+| Clock skew and insertion of `clk` at SS | (reported) | 62.9 ps and 363.1 ps in sign-off (route-2: 99.5 ps and 380.2 ps in the clock report) | route-3, sign-off |
+| Clock slew at TT | at most 60 ps | 40.9 ps at the worst of 13,148 pins | route-3, sign-off |
+| Signal slew and capacitance | Liberty limits | met at SS and TT; at FF 34 pins of slew over (worst 333.2 ps against 320) and one pin of capacitance (23.13 fF against 23.04) | route-3, sign-off |
+| Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions on route-3 |
+| Scan shift through all 8 chains | passes | passes on the routed netlist with the leaf-ordered chains | tests/scan on route-3 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | route-3, sign-off |
+| Coverage (lines / branches) | 90% / 90% | 99.2% / 96.9% | route-3, sign-off |
+| Static IR drop per rail | 2% | 0.93% (6.5 mV; workload activity and the macro powers of the limits, 89.5 mW) | route-3, sign-off |
+| DRC, LVS, routing | clean | DRC clean in the judged rules, LVS clean, no open, short or rule violation; the antenna check is not applicable (the kit has no antenna rules) | route-3, sign-off |
+| Final netlist against the RTL | equal | every register, output and macro input proved or matched | route-3, sign-off |
 
 The planned size is 124,800 cells at synthesis, corrected from the first estimate of 48,000, and sign-off holds the
 synthesized netlist to 144,000 (1.5 times the locked `cells` setting of 96,000). The rate unit alone is about
@@ -63,8 +62,8 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 
 ## Listed misses and weaknesses
 
-- The clock-slew pin and the clock report's port window of signoff/pending (figures above). The ECO stage swaps
-  only the drivers of signal slew misses, so it left the clock pin's leaf buffer alone.
+- The slew and capacitance pins at FF and the clock report's port window of signoff/pending (figures above). The
+  ECO stage works from the flow's own extraction, which showed three slew misses where sign-off shows 34.
 - An ECO that adds cells cannot be routed on this machine: a detailed route of the whole block in ECO mode ran out
   of the 47 GB (run eco-1). The ECO stage is therefore threshold swaps only, and fixes that need cells are made in
   the flow before routing.
@@ -75,8 +74,9 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 - `make ci` took 22.5 minutes in run ci-2 (empty build folder and HOME, six flow threads) against an aim of 20,
   and 61 minutes before its placement was cut to what its checks read (runs/ci_time.rst). Synthesis, which is
   the release flow's and single-threaded, takes 11 of the 22.5 minutes and the early sign-off 3.5.
-- `make signoff` from a clean checkout has not run to its end in one command. Route-2 ran the same stages and
-  scripts from an empty build folder, at four threads up to placement and eight after.
+- `make signoff` from a clean checkout has not run to its end in one command. Route-3's stages, with route-2's
+  synthesis and placement, add up to about five hours at the pinned thread counts (runs/route_3.rst, section
+  Stage times), detailed routing 123 minutes of it at twelve threads and 39.6 GB.
 - The tree stage now balances the builder's tree leaf by leaf and walks the scan chains again in leaf order
   (runs/cts_2.rst). On route-2's placement (run route-3) skew at SS fell from 108.8 to 50.3 ps and the port
   registers from +46.8 to +25.8 ps around the mean, at placement estimates, and the hold buffers of the tree
