@@ -6,7 +6,7 @@ unchanged) through the tree stage with the leaf balancing and the scan reorder o
 (runs/cts_2.rst), and then through global and detailed routing, the ECO stage and the whole sign-off. It ran in
 its own checkout and build folder, at eight threads except where a stage names another count. The tree stage
 ran from commit 843cbb8, global routing from c752890, detailed routing from 8d8ff9b, and the ECO stage and the
-sign-off from 8b41696, each of which changed only the stage that it names.
+sign-off from 8b41696.
 
 Tree stage
 ----------
