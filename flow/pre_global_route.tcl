@@ -2,9 +2,15 @@
 # Setup came out 13 ps worse after detailed routing than at global route in run route-1, and 71 pins
 # went above the slew limit once the wires were extracted, so the repairs after the tree and after
 # global routing keep a margin for both. Placement keeps the configuration's margins.
+# In run route-3 the slew at the loads of the high-fanout nets read 8 to 40% higher on the extracted
+# wires than on the global routes (gram_build/net13957, 93 loads: 268 ps on the global routes, 333 ps
+# extracted at FF against the 320 ps limit; g_lane[3].lane/net16785: 206 and 289 ps), and one net's
+# capacitance went from under its 10% margin to 0.4% over the limit (work_banks.g_bank[0].write_mask[0],
+# 23.13 fF against 23.04). The ECO stage cannot mend either, since it changes no wire, so the last
+# repair before routing keeps margins of 30% on slew and 25% on capacitance.
 set ::env(SETUP_SLACK_MARGIN) 15
-set ::env(SLEW_MARGIN) 15
-set ::env(CAP_MARGIN) 10
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 25
 
 # The hold repair of this stage inserted one buffer at a time, each followed by a detailed placement of
 # the whole block, and had placed six in 45 minutes when run route-3 was stopped (hold was +0.08 ps at the
