@@ -4,7 +4,8 @@
 # flavors of the same cell, which share their footprint, pins and metal, so that no cell moves and no
 # wire changes:
 #   - setup misses by repair_timing with threshold swaps only;
-#   - nets above the slew limit get the fastest flavor of their driver.
+#   - nets above the slew limit get the fastest flavor of their driver;
+#   - cells on the data paths of endpoints below the hold target at FF get a slower flavor.
 # A detailed routing of the whole block in ECO mode ran out of the machine's 47 GB (run eco-1), so
 # changes that need new cells or wires, such as the scan port buffers and the macro clock buffers,
 # are made in the flow before routing (flow/pre_cts.tcl, flow/post_cts.tcl).
@@ -74,6 +75,100 @@ proc masters {block} {
 eco_summary "before"
 set before [masters $block]
 
+# hold: cells on the data path of each endpoint below the hold target at FF go to the next slower
+# flavor (SLVT to LVT to RVT), where their worst setup slack at SS leaves room for it. Run route-3's hold
+# repair before routing kept no margin, and its sign-off read +2.3 ps at FF; this session, with both
+# corners loaded, read the same endpoints about 4 ps worse than sign-off, so its target errs on the safe
+# side. A first form of this step read the paths through 'get_property ... points' and the timer stopped
+# (SIGABRT in Path::prevArc); this one reads the text of report_checks. It runs before the global router's
+# watch starts: with the watch on, the timer read setup at -538 ps after ten swaps of input buffers that a
+# fresh session timed at +12.0 ps. The cells it swaps are then kept from the setup and slew steps.
+proc slower_flavor {master_name} {
+  if {![regexp {^(\w+)_ASAP7_75t_(L|R|SL)$} $master_name -> cell flavor]} {
+    return ""
+  }
+  set next [dict get {SL L L R R ""} $flavor]
+  if {$next eq ""} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster "${cell}_ASAP7_75t_$next"]
+  if {$master eq "NULL"} {
+    return ""
+  }
+  return $master
+}
+
+set hold_target 4.0
+set hold_setup_room 30.0
+set hold_swapped 0
+for {set round 1} {$round <= 3} {incr round} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -scenes fast -group_path_count 400 -endpoint_path_count 1 \
+    -slack_max $hold_target -format end -digits 2
+  set end_report [sta::redirect_string_end]
+  set endpoints {}
+  foreach line [split $end_report "\n"] {
+    if {[regexp {^(\S+)(?:\s+\(\w+\))?\s+[-\d.]+\s+[-\d.]+\s+(-?[\d.]+)\s*\((MET|VIOLATED)\)$} $line -> endpoint slack]} {
+      lappend endpoints $endpoint
+    }
+  }
+  if {[llength $endpoints] == 0} {
+    break
+  }
+  set chosen [dict create]
+  foreach endpoint $endpoints {
+    sta::redirect_string_begin
+    set to [get_pins -quiet $endpoint]
+    if {$to eq ""} {
+      set to [get_ports -quiet $endpoint]
+    }
+    if {$to eq ""} {
+      utl::error FLW 992 "hold endpoint $endpoint not found"
+    }
+    report_checks -path_delay min -scenes fast -to $to -digits 2
+    set path_report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $path_report "\n"] {
+      if {[string match "*data arrival time*" $line]} break
+      if {[regexp {[\^v] (\S+)/(\w+) \((\w+)\)$} $line -> inst_name pin_name master_name]} {
+        lappend pins [list $inst_name $pin_name $master_name]
+      }
+    }
+    # the first pin of a register's path is its clock pin, and the last is the endpoint
+    foreach entry [lrange $pins 0 end-1] {
+      lassign $entry inst_name pin_name master_name
+      if {$pin_name in {CLK CK}} continue
+      if {[dict exists $chosen $inst_name]} continue
+      set master [slower_flavor $master_name]
+      if {$master eq ""} continue
+      set pin [get_pins -quiet $inst_name/$pin_name]
+      if {$pin eq ""} {
+        utl::error FLW 993 "pin $inst_name/$pin_name of a hold path not found"
+      }
+      set setup_slack [get_property $pin slack_max]
+      if {$setup_slack < $hold_setup_room} continue
+      dict set chosen $inst_name $master
+      break
+    }
+  }
+  dict for {inst_name master} $chosen {
+    replace_cell [get_cells -quiet $inst_name] [$master getName]
+    incr hold_swapped
+  }
+  utl::info FLW 990 "hold round $round: [llength $endpoints] endpoints under $hold_target ps at FF, [dict size $chosen] cells to a slower flavor"
+  if {[dict size $chosen] == 0} {
+    break
+  }
+}
+utl::info FLW 991 "$hold_swapped cells went to a slower flavor for hold"
+set hold_cells [dict create]
+dict for {name master} [masters $block] {
+  if {[dict get $before $name] ne $master} {
+    dict set hold_cells $name 1
+    set_dont_touch [get_cells -quiet $name]
+  }
+}
+
 # repair_timing has the global router watch every swap, and without routes loaded its callback crashed
 # (SIGSEGV in GlobalRouter::addDirtyNet); the incremental mode loads them. This database is not kept.
 global_route -start_incremental
@@ -97,6 +192,7 @@ foreach line [split $slew_report "\n"] {
 }
 # replace_cell keeps the timer's graph in step, which a swap in the database alone does not
 dict for {inst cell} $drivers {
+  if {[dict exists $hold_cells [$inst getName]]} continue
   set master [fastest_flavor [[$inst getMaster] getName]]
   if {$master ne ""} {
     replace_cell $cell [$master getName]
