@@ -18,3 +18,4 @@ lanes-3,synthesis at three lanes (RTL copy with LANES = 3),109087,13520.3,49.5,,
 cts-2,clock tree with leaf balancing and scan reorder on route-2's placement (run route-3),,,,,,,,,,16.6,2.8,cts_2.rst
 cts-3,tree stage only: gate-level step and 32 ps delay stages on route-2's placement (not adopted),,,,,,,,,,,,cts_2.rst
 route-3,routed on route-2's placement with the balanced tree and reordered chains; ECO; sign-off (timing from sign-off),127415,16975,,0.0120,0,0.0023,0,0,15.9,,39.6,route_3.rst
+cts-4,tree stage only: gated subtrees fed earlier after the leaf steps on the release placement (not adopted),,,,,,,,,,22.2,2.8,cts_4.rst
