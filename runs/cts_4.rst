@@ -26,8 +26,8 @@ A first form without the timing of the chain made the tree worse (skew 72.7 ps a
 Result
 ------
 
-The tree stage only, at six threads, on the placed database of the release run (the same as route-2's, from
-which route-3 started), against that run's own tree stage. Figures are the flow's clock report at placement
+The tree stage only, at six threads, on the placed database of the release run, against that run's own tree
+stage, which gave the same figures as route-3's. Figures are the flow's clock report at placement
 estimates (slow corner), after the leaf steps and at the end of the stage:
 
 .. list-table::
