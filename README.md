@@ -80,19 +80,23 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 - The tree stage now balances the builder's tree leaf by leaf and walks the scan chains again in leaf order
   (runs/cts_2.rst). On route-2's placement (run route-3) skew at SS fell from 108.8 to 50.3 ps and the port
   registers from +46.8 to +25.8 ps around the mean, at placement estimates, and the hold buffers of the tree
-  stage from 4,469 to 2,014. The trunk is still the builder's and not one planned from the floorplan, and the
-  stream input's gated subtree stays about 22 ps late. A step for whole gated subtrees made skew worse (run
-  cts-3) and is not in the flow.
+  stage from 4,469 to 2,014. The trunk is still the builder's and not one planned from the floorplan. The plan's
+  30 ps port window has had three attempts: the leaf balancing (cts-2, 39.4 to 33.2 ps routed), whole gated
+  subtrees moved before the leaf steps (cts-3, skew worse) and the stream input's gate fed earlier after them
+  (cts-4, 1 ps at placement estimates for 170 more hold buffers; runs/cts_4.rst). Neither of the last two is in
+  the flow. The registers that miss it after routing sit on the ungated leaves at the notch, which the tree
+  stage balances to the estimate and which arrive 13 ps later, relative to the mean, once routed.
 - Mutants 3 and 27 of the full draw and 104 of the control draw survive. Each changes a state that no legal
   input reaches or that no port shows (seven groups in flight where four slots allow four, the alpha overflow
   test, which needs lambda z of 16 where it stays below 16/7, and an OR of diagonals that is read before the
   changed value can reach it), as tests/cases/README.rst argues, section Sign-off mutants. For 3 the testbench
   fails any run with more than four groups in flight, for 27 a model test checks the two bounds, and 104 rests on
   the argument alone. Mutants 15, 93, 105 and 106 are now caught by new checks of the testbench.
-- Route-3's global-route stage keeps no hold margin, because its hold repair with the 15 ps margin placed one
-  buffer per detailed placement of the whole block (six in 45 minutes). Its routed design reads hold -3.8 ps at
-  FF in the flow's final report on the stream input's port paths, and a hold step in the ECO stage stopped the
-  timer (runs/route_3.rst).
+- The global-route stage keeps no hold margin, because its hold repair with the 15 ps margin placed one
+  buffer per detailed placement of the whole block (six in 45 minutes, run route-3). Hold at FF is then met by
+  the ECO stage's threshold swaps: on route-3's routed database its hold step took the worst endpoint from -1.9 to
+  +1.1 ps in the ECO's own timing, which reads about 4 ps worse than sign-off. A first hold step that read paths
+  through the timer's path objects stopped the timer and is replaced.
 - Placement spreads the rate unit over three areas and puts lanes 0 to 2 away from their working banks, against
   the plan's regions (runs/placed_units.png, runs/route_2_paths.rst). The worst setup paths run from the lanes
   to the gather and the banks, and the violations of the detailed route lie in the middle of the block.
