@@ -207,6 +207,7 @@ handoff:
 		RUN_SCRIPT=$(CURDIR)/flow/handoff_check_netlist.tcl RUN_LOG_NAME_STEM=handoff_check_func
 	$(HANDOFF_RUN) HANDOFF_MODE=shift HANDOFF_NETLIST=kellswater_gre_physical.v HANDOFF_PHYSICAL=1 \
 		RUN_SCRIPT=$(CURDIR)/flow/handoff_check_netlist.tcl RUN_LOG_NAME_STEM=handoff_check_shift
+	scripts/port_arc_table $(HANDOFF)/work/port_arcs.txt build/signoff/full > $(HANDOFF)/port_arcs.rst
 
 pin-table:
 	$(ORFS) FLOW_VARIANT=eco PIN_TABLE=$(CURDIR)/doc/integration_pins.rst \

@@ -117,6 +117,7 @@ and Python 3 with NumPy. `.ci/run` installs Icarus Verilog and NumPy from the di
 | `make place`, `make cts`, `make route`, `make finish` | the flow up to a stage |
 | `make eco`, `make do-eco` | the ECO stage on the routed database: `flow/eco.tcl` chooses threshold swaps for setup, slew and hold, `flow/eco_apply.tcl` applies them to a copy and fails on any other change, then the flow's final report and GDS in the variant `eco` (`do-eco` without rebuilding the stages before it) |
 | `make handoff` | after `make signoff`, the hand-off views of the final ECO database in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlists with and without physical cells, SPEF, SDC of both modes), each read back by the tool that uses it; doc/integration.rst describes them |
+| `scripts/port_arc_table PORT_ARCS SIGNOFF_DIR` | the port arcs of the hand-off Liberty models against the sign-off's port timing, as the table of doc/integration.rst (`make handoff` writes it to build/handoff/port_arcs.rst) |
 | `make pin-table` | regenerates the pin tables of doc/integration.rst (doc/integration_pins.rst) from the final database |
 | `make check-floorplan`, `make slvt-share`, `make accumulator-exceptions` | the project's own checks on the placed database |
 | `make worst-endpoints`, `make placed-units` | the 20 worst setup endpoints at SS and hold endpoints at FF of the final database in both modes, grouped by unit pair, and a picture of the placed database coloured by unit |
