@@ -7,9 +7,9 @@ is left for that carrier's channel estimator. Ports, registers and their rules a
 interface specification, and the budgets behind the figures below in the Kellswater-GRE specification, section
 Timing budgets.
 
-The block is not signed off. The views were built from the routed database of run ``route-2`` after its ECO
-stage, and every figure in these notes comes from that run unless another run is named. The misses that remain
-are listed at the end.
+The views were built from the routed database of the release run ``release-1`` after its ECO stage, and every
+figure in these notes comes from that run unless another run is named. The misses that remain are listed at the
+end.
 
 
 Outline and placement
@@ -74,11 +74,11 @@ arm. Inside the block the mesh continues on M8 at the same pitch, then on M7 (10
 (2.16 µm) and the M1 and M2 cell rails (0.54 µm). The SoC grid must land its own M9 straps on the block's pins at
 their x positions, which change with a mirrored orientation, and must not place M8 over the L.
 
-The sign-off of ``route-2`` gives 89.2 mW at the activity of the workload run (the testbench run
-``test=workload``), 54.9 mW of it in the macros. The macro figure is their typical views plus the figures of the
+The sign-off of ``release-1`` gives 89.5 mW at the activity of the workload run (the testbench run
+``test=workload``), 54.9 mW of it in the macros and 8.8 mW in the clock network. The macro figure is their typical views plus the figures of the
 specification added for each instance, 5 mW for each ``fakeram_256x128``, 3 mW for each ``fakeram_256x64`` and
 1.5 mW for each ``fakeregfile_64x64`` (22 mW in all), so it is an estimate. At that power, with the SoC grid
-ideal at the M9 pins, the static drop is 0.93% of the supply on VDD and 0.92% on VSS (6.5 mV). The block's share
+ideal at the M9 pins, the static drop is 0.93% of the supply on VDD (6.5 mV) and 0.92% on VSS (6.4 mV). The block's share
 of the SoC budget is 2% per rail, and the drop of the SoC grid adds to it.
 
 
@@ -97,7 +97,7 @@ Clocks
      - south edge, x = 70.476 µm
      - 983.04 MHz (1,017 ps)
      - eight times the instance's own carrier sample rate of 122.88 MHz
-     - 355.8 / 218.0 ps
+     - 364.0 / 223.1 ps
    * - ``pclk``
      - south edge, x = 237.996 µm
      - 100 MHz (10 ns)
@@ -186,7 +186,7 @@ The block has eight scan chains, each in one clock domain and each with its own 
 pin. Shift runs at 200 MHz on both clocks with ``scan_en`` and ``test_mode`` held at 1, and ``test_mode``
 bypasses the reset synchronizers, so the tester drives each domain's reset from its pin. In shift the scan ports
 have 1.0 ns outside delay against the 5 ns period, and the resets are bounded at 2.5 ns. The chains were shifted
-through the routed netlist of ``route-2`` by the scan shift simulation.
+through the routed netlist of ``release-1`` by the scan shift simulation.
 
 .. list-table::
    :header-rows: 1
@@ -211,9 +211,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final ECO database of ``make signoff`` into ``build/handoff`` and reads
-each one back with the tool that uses it. It fails on any error of a tool or of a read-back. On ``route-2``'s
-database it took 26 minutes at two threads, in eight OpenROAD sessions run one after another, the largest of them
-3.3 GB.
+each one back with the tool that uses it. It fails on any error of a tool or of a read-back. On ``release-1``'s
+database it took 28.7 minutes at two threads, beside that run's sign-off, in eight OpenROAD sessions run one after
+another, the largest of them 3.3 GB. Its last step writes the comparison of the models' port arcs with the
+sign-off's port timing (``scripts/port_arc_table``) to ``build/handoff/port_arcs.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -245,16 +246,19 @@ database it took 26 minutes at two threads, in eight OpenROAD sessions run one a
      - the block's constraints in each mode, as the sign-off reads them
      - in the timer runs
 
-The read-back of ``route-2``'s views gave the following. The netlist, SPEF and SDC reproduce the sign-off's
-slack within 1 ps, except for hold in ``shift``, where the endpoint of the sign-off's worst hold path (the scan input of
-``gather/raw_imag[5]``, +9.7 ps at FF) is not timed as a hold endpoint. That difference is not resolved.
+The read-back of ``release-1``'s views gave the following. The netlist, SPEF and SDC reproduce the sign-off's
+slack within 2 ps, except for hold in ``shift`` at FF. The read-back's SDC refers the port delays to one register
+for both corners, where the sign-off takes the register nearest the mean at each corner, which accounts for the
+1.9 ps of setup at SS on the port paths of the result queue. In ``shift`` the sign-off's worst hold endpoint at FF
+(+4.0 ps, the same as in ``func``) is not timed as a hold endpoint by the read-back, which reads +6.7 ps; that
+difference is not resolved.
 
 .. list-table::
    :header-rows: 1
 
    * - Read-back
      - Result
-     - Sign-off of ``route-2``
+     - Sign-off of ``release-1``
    * - LEF
      - L outline, 414 signal pins on M4 and M5 on the outline, VDD and VSS on M9, obstructions of exactly the L
        (39,728 µm²) on M1 to M8
@@ -263,14 +267,14 @@ slack within 1 ps, except for hold in ``shift``, where the endpoint of the sign-
      - every data port timed in the top netlist, except ``paddr[1:0]``, which the block does not decode
      - no counterpart
    * - ``kellswater_gre.v``, SPEF, ``func``
-     - setup +17.3 ps and hold +18.6 ps at SS, setup +171.5 ps and hold +9.7 ps at FF
-     - +17.3, +18.6, +170.7 and +9.7 ps
+     - setup +12.9 ps and hold +25.5 ps at SS, setup +159.6 ps and hold +4.0 ps at FF
+     - +11.0, +25.5, +159.4 and +4.0 ps
    * - ``kellswater_gre_physical.v``, SPEF, ``shift``
-     - setup +1,775.0 ps and hold +34.6 ps at SS, setup +2,085.0 ps and hold +12.6 ps at FF
-     - +1,775.0, +18.6, +2,085.0 and +9.7 ps
+     - setup +1,771.4 ps and hold +25.5 ps at SS, setup +2,077.0 ps and hold +6.7 ps at FF
+     - +1,771.4, +25.5, +2,077.0 and +4.0 ps
 
-In both netlist runs 490 drivers have no parasitics (492 with the physical cells), and none of them has a load.
-They are the tree's dummy loads, five leaf buffers without sinks and ``paddr[1:0]``.
+In both netlist runs 567 drivers have no parasitics (569 with the physical cells), and none of them has a load.
+They are the tree's dummy loads, leaf buffers without sinks and ``paddr[1:0]``.
 
 The views have these limits:
 
@@ -286,16 +290,18 @@ The views have these limits:
 * The kit has one set of extraction rules, so one SPEF serves SS, TT and FF, and the corners differ only in the
   cell libraries.
 * The SDC files give times in ps and capacitances in fF, as the project's constraints do. They refer the port
-  delays to one register's clock pin (``gram_build/result_q[156]`` for ``clk``, ``apb_regs.committed_power[7]``
-  for ``pclk``) whose arrival is within 0.1 ps of the mean at SS and at FF, as the sign-off did. They serve timing
+  delays to one register's clock pin (``gram_build/col_word[98]`` for ``clk``, ``param_sync.held_sigma2[0]``
+  for ``pclk``), chosen near the mean arrival at SS and at FF together, where the sign-off takes the register
+  nearest the mean at each corner. They serve timing
   with the netlist. With the Liberty models the SoC times against its own clocks, and the budgets count from the
   mean arrivals under Clocks.
 
-The port arcs of the models are compared below with the port timing of the sign-off of ``route-2`` in mode
-``func``, setup at SS and hold at FF. The models' slack is their worst arc in each group with the budgets above
-applied from the mean arrivals under Clocks and the 5 fF load. An input's arc is its setup or hold constraint at
-``clk`` or ``pclk``, and an output's arc its clock-to-output delay. The models carry neither the 5% derates nor
-the sign-off's input driver, and their slack is 2 to 52 ps larger than the sign-off's.
+The port arcs of the models are compared below with the port timing of the sign-off of ``release-1`` in mode
+``func``, setup at SS and hold at FF (``scripts/port_arc_table``). The models' slack is that of the port with the
+worst slack in each group, with the budgets above applied from the mean arrivals under Clocks and the 5 fF load,
+and the arc shown is that port's. An input's arc is its setup or hold constraint at ``clk`` or ``pclk``, and an
+output's arc its clock-to-output delay. The models carry neither the 5% derates nor the sign-off's input driver,
+and their slack is 1.7 to 53.6 ps larger than the sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -307,84 +313,84 @@ the sign-off's input driver, and their slack is 2 to 52 ps larger than the sign-
      - Slack in sign-off (ps)
    * - stream inputs
      - setup, SS
-     - 168.8
-     - 102.4
-     - 50.2
+     - 118.1
+     - 145.0
+     - 91.4
    * - ``ch_tready``
      - setup, SS
-     - 477.5
-     - 505.3
-     - 491.3
+     - 573.3
+     - 417.6
+     - 406.8
    * - request inputs and ``rsp_ready``
      - setup, SS
-     - 14.1
-     - 67.0
-     - 20.4
+     - 12.2
+     - 60.9
+     - 11.0
    * - ``req_ready`` and result outputs
      - setup, SS
-     - 607.5
-     - 185.3
-     - 168.1
+     - 618.0
+     - 183.0
+     - 168.7
    * - APB inputs
      - setup, SS
-     - 438.2
-     - 4,433.5
-     - 4,402.2
+     - 428.2
+     - 4,443.5
+     - 4,412.7
    * - APB outputs
      - setup, SS
-     - 240.2
-     - 4,828.1
-     - 4,825.9
+     - 243.7
+     - 4,824.7
+     - 4,823.0
    * - ``scan_in``
      - setup, SS
-     - 88.0
-     - 492.3
-     - 458.1
+     - -159.4
+     - 482.4
+     - 446.1
    * - ``scan_out``
      - setup, SS
-     - 645.7
-     - 397.2
-     - 377.3
+     - 650.3
+     - 400.7
+     - 382.0
    * - stream inputs
      - hold, FF
-     - 150.2
-     - 59.8
-     - 22.8
+     - 181.5
+     - 33.7
+     - 6.1
    * - ``ch_tready``
      - hold, FF
-     - 283.4
-     - 57.3
-     - 54.0
+     - 319.5
+     - 88.4
+     - 80.6
    * - request inputs and ``rsp_ready``
      - hold, FF
-     - 161.6
-     - 48.4
-     - 13.7
+     - 160.3
+     - 54.8
+     - 21.2
    * - ``req_ready`` and result outputs
      - hold, FF
-     - 283.8
-     - 57.8
-     - 51.1
+     - 288.8
+     - 57.7
+     - 50.1
    * - APB inputs
      - hold, FF
-     - 21.8
-     - 28.1
-     - 16.4
+     - 21.7
+     - 28.2
+     - 16.5
    * - APB outputs
      - hold, FF
-     - 116.0
-     - 50.1
+     - 115.7
+     - 49.8
      - 42.2
    * - ``scan_in``
      - hold, FF
-     - 163.3
-     - 46.7
-     - 11.8
+     - 167.3
+     - 47.8
+     - 13.3
    * - ``scan_out``
      - hold, FF
-     - 244.1
-     - 83.6
-     - 76.6
+     - 308.7
+     - 77.6
+     - 70.2
 
 The SoC must apply its own derates to the block's arcs. Where it cannot, its margin must cover the differences
 above, which are largest on the stream and request inputs.
@@ -393,10 +399,12 @@ above, which are largest on the stream and request inputs.
 Listed misses
 -------------
 
-Two misses of ``route-2`` stand in the project's pending list, and they are why the block is not signed off.
+The sign-off of ``release-1`` passed. One target of the specification is missed, and it stands in the project's
+pending list.
 
-* One clock pin (``reciprocal_unit/reciprocal[18]``) has a clock slew of 70.0 ps at TT against the limit of 60 ps.
-  It is an internal register and does not change the port timing.
-* The registers on the ``clk`` port paths arrive up to 39.4 ps from their mean arrival at SS (28.8 ps at FF),
-  against the plan's window of 30 ps. The sign-off's own window (50.85 ps) is met, and the port budgets above
-  were met with the real arrivals, which the Liberty models contain.
+* The registers on the ``clk`` port paths arrive up to 32.4 ps after their mean arrival at SS (18.1 ps at FF),
+  against the plan's window of 30 ps. They are the stream input's registers at the notch. The sign-off's own
+  window (50.85 ps, read 31.5 ps) is met, and the port budgets above were met with the real arrivals, which the
+  Liberty models contain.
+* The read-back of the ``shift`` netlist does not time the sign-off's worst hold endpoint at FF as a hold
+  endpoint (above), so it reads +6.7 ps where the sign-off reads +4.0 ps.

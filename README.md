@@ -10,45 +10,50 @@ the SoC places four of them, one for each 100 MHz carrier.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed database of run `route-3` after its ECO stage (runs/route_3.rst): the L outline with the
-channel estimator's notch at the northeast, the channel store against the north edge of the northwest arm, the
-working banks along the south edge of the elbow and the Gram store in the southeast arm.
+The picture is the routed database of the release run `release-1` after its ECO stage (runs/release_1.rst): the
+L outline with the channel estimator's notch at the northeast, the channel store against the north edge of the
+northwest arm, the working banks along the south edge of the elbow and the Gram store in the southeast arm.
 
 ## Status
 
 The RTL was frozen at commit dd74c83 (specification, section RTL freeze), and changed once since, with its reason
-in the specification's list of changes after the freeze. The block is **not signed off**. The latest routed run,
-`route-3`, took route-2's placed database through the present tree stage (leaf balancing and leaf-ordered scan
-chains), routing, the ECO stage and the whole sign-off in its own checkout: the tree stage from commit 843cbb8,
-global routing from c752890, detailed routing from 8d8ff9b, and the ECO stage and sign-off from 8b41696
-(runs/route_3.rst). Its verdict was SIGNOFF FAIL with 26 checks passed. The
-clocks check failed only on route-2's pending row for a clock pin that is no longer over the limit, and that row
-is removed. The electrical check failed at FF on 34 pins above the 320 ps slew limit (worst 333.2 ps) and one pin
-0.09 fF above its capacitance limit, and the project's clock report misses the plan's 30 ps port window at SS
-(33.2 ps). These three stand in signoff/pending. runs/signoff.csv holds the run's figures. The hand-off views of
-`make handoff` (doc/integration.rst) were built from route-2's database and have not been rebuilt from route-3's.
+in the specification's list of changes after the freeze.
+
+**Release 1.0** is the database of run `release-1`: one `make signoff` from a clean checkout with an empty build
+folder at the pinned thread counts (runs/release_1.rst). Its stages ran from commit 38f652d up to the tree,
+0e6feff for routing (the global-route repair's wider margins), 47a0ea7 for the ECO stage (its hold step) and
+abf86f0 for the sign-off, each commit checked out before the stage that reads its change, so that abf86f0 repeats
+the run. **The sign-off gave SIGNOFF PASS, with 28 checks passed** and none failed. The project's own
+checks passed except one: the clock report on the extracted design puts the stream input's port registers up to
+32.4 ps after the mean clock arrival at SS, against the specification's window of 30 ps (sign-off's own port
+skew, 31.5 ps, is within its limit of 50.85 ps). That miss has had three attempts (runs/cts_2.rst,
+runs/cts_4.rst) and stands in signoff/pending, so the block is signed off by the sign-off command but not against
+that window of the plan, and `make signoff` ends with status 2 on it. The run took 6 hours 8.5 minutes with a
+peak of 41.7 GB. `make handoff` built every hand-off view from this database (doc/integration.rst).
+runs/signoff.csv holds the run's figures.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV), `func`, extracted | 1.017 ns | +12.0 ps worst setup slack at SS, +117.6 ps at TT, +170.1 ps at FF | route-3, sign-off |
-| Hold, both modes, extracted | met | +2.3 ps at FF, +11.6 ps at TT, +24.1 ps at SS | route-3, sign-off |
-| Throughput, group_cycles x lanes | at most 800 | 180 x 4 = 720 | bench test=workload |
-| Latency of an uncontended request | at most 300 cycles | 281 cycles, the groups of one parity (mixed groups 266 to 278) | bench test=workload |
-| Gram build | (9,216 cycles planned) | 9,236 cycles | bench, every run |
-| Cells | 124,800 at synthesis (first estimate 48,000), synthesis at most 144,000 | 124,781 synthesized; 127,415 standard cells placed after routing | route-3 |
-| Starting utilization of the L | 54% | 54.6% (scripts/check_floorplan) | route-3 |
-| SLVT share | at most 35% | 15.9% | scripts/slvt_share on route-3 |
-| Port registers around the mean clock arrival | within 30 ps | 33.2 ps at SS and 18.5 ps at FF in the clock report on the extracted design; 32.3 ps in sign-off's port skew (limit 50.85 ps) | route-3 |
-| Clock skew and insertion of `clk` at SS | (reported) | 62.9 ps and 363.1 ps in sign-off (route-2: 99.5 ps and 380.2 ps in the clock report) | route-3, sign-off |
-| Clock slew at TT | at most 60 ps | 40.9 ps at the worst of 13,148 pins | route-3, sign-off |
-| Signal slew and capacitance | Liberty limits | met at SS and TT; at FF 34 pins of slew over (worst 333.2 ps against 320) and one pin of capacitance (23.13 fF against 23.04) | route-3, sign-off |
-| Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions on route-3 |
-| Scan shift through all 8 chains | passes | passes on the routed netlist with the leaf-ordered chains | tests/scan on route-3 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | route-3, sign-off |
-| Coverage (lines / branches) | 90% / 90% | 99.2% / 96.9% | route-3, sign-off |
-| Static IR drop per rail | 2% | 0.93% (6.5 mV; workload activity and the macro powers of the limits, 89.5 mW) | route-3, sign-off |
-| DRC, LVS, routing | clean | DRC clean in the judged rules, LVS clean, no open, short or rule violation; the antenna check is not applicable (the kit has no antenna rules) | route-3, sign-off |
-| Final netlist against the RTL | equal | every register, output and macro input proved or matched | route-3, sign-off |
+| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV), `func`, extracted | 1.017 ns | +11.0 ps worst setup slack at SS, +112.8 ps at TT, +159.4 ps at FF | release-1, sign-off |
+| Hold, both modes, extracted | met | +4.0 ps at FF, +13.7 ps at TT, +25.5 ps at SS | release-1, sign-off |
+| Throughput, group_cycles x lanes | at most 800 | 180 x 4 = 720 | release-1, sign-off bench (test=workload) |
+| Latency of an uncontended request | at most 300 cycles | 281 cycles, the groups of one parity (mixed groups 266 to 278) | release-1, sign-off bench (test=workload) |
+| Gram build | (9,216 cycles planned) | 9,236 cycles | release-1, sign-off bench |
+| Cells | 124,800 at synthesis (first estimate 48,000), synthesis at most 144,000 | 124,781 synthesized; 127,858 standard cells placed after routing | release-1 |
+| Starting utilization of the L | 54% | 54.6% (scripts/check_floorplan) | release-1 |
+| SLVT share | at most 35% | 15.8% | scripts/slvt_share on release-1 |
+| Port registers around the mean clock arrival | within 30 ps | **32.4 ps at SS** (missed) and 18.1 ps at FF in the clock report on the extracted design; 31.5 ps in sign-off's port skew (limit 50.85 ps) | release-1 |
+| Clock skew and insertion of `clk` at SS | (reported) | 62.1 ps and 364.0 ps in sign-off (route-2: 99.5 ps and 380.2 ps in the clock report) | release-1, sign-off |
+| Clock slew at TT | at most 60 ps | 43.0 ps at the worst of 13,148 pins | release-1, sign-off |
+| Signal slew and capacitance | Liberty limits | met at SS, TT and FF | release-1, sign-off |
+| Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions on release-1 |
+| Scan shift through all 8 chains | passes | passes on the routed netlist | tests/scan on release-1 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | release-1, sign-off |
+| Coverage (lines / branches) | 90% / 90% | 99.2% / 96.9% | release-1, sign-off |
+| Static IR drop per rail | 2% | 0.93% (6.5 mV; workload activity and the macro powers of the limits, 89.5 mW) | release-1, sign-off |
+| DRC, LVS, routing | clean | DRC clean in the judged rules on the deck's 111 sampled windows of 551, LVS clean, no open, short or rule violation; the antenna check is not applicable (the kit has no antenna rules) | release-1, sign-off |
+| Final netlist against the RTL | equal | every register, output and macro input proved, except 13 of 42,257 compare points matched over 20,000 random cycles | release-1, sign-off |
+| `make signoff` from a clean checkout | one six-hour session, under 44 GB | 6 h 8.5 min (trial runs beside it), 41.7 GB | release-1 |
 
 The planned size is 124,800 cells at synthesis, corrected from the first estimate of 48,000, and sign-off holds the
 synthesized netlist to 144,000 (1.5 times the locked `cells` setting of 96,000). The rate unit alone is about
@@ -62,8 +67,9 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 
 ## Listed misses and weaknesses
 
-- The slew and capacitance pins at FF and the clock report's port window of signoff/pending (figures above). The
-  ECO stage works from the flow's own extraction, which showed three slew misses where sign-off shows 34.
+- The clock report's port window of signoff/pending: the stream input's port registers arrive up to 32.4 ps after
+  the mean at SS on release-1's extracted design, against the specification's 30 ps (figures above, and the
+  attempts below).
 - An ECO that adds cells cannot be routed on this machine: a detailed route of the whole block in ECO mode ran out
   of the 47 GB (run eco-1). The ECO stage is therefore threshold swaps only, and fixes that need cells are made in
   the flow before routing.
@@ -74,9 +80,13 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 - `make ci` took 22.5 minutes in run ci-2 (empty build folder and HOME, six flow threads) against an aim of 20,
   and 61 minutes before its placement was cut to what its checks read (runs/ci_time.rst). Synthesis, which is
   the release flow's and single-threaded, takes 11 of the 22.5 minutes and the early sign-off 3.5.
-- `make signoff` from a clean checkout has not run to its end in one command. Route-3's stages, with route-2's
-  synthesis and placement, add up to about five hours at the pinned thread counts (runs/route_3.rst, section
-  Stage times), detailed routing 123 minutes of it at twelve threads and 39.6 GB.
+- `make signoff` from a clean checkout took 6 hours 8.5 minutes in release-1, 8.5 minutes over the six-hour
+  session that it must fit. Trial runs of six threads shared the machine during its tree and global-route
+  stages (about 6 minutes), the wider repair margins added about 5 minutes to global routing, and detailed
+  routing took 132 minutes at twelve threads (runs/release_1.rst, section Stage times). It has not been run
+  alone on the machine.
+- The sign-off's DRC ran its deck on 111 of the die's 551 windows (the command's sample), and its RTL
+  comparison left 13 of 42,257 compare points to 20,000 random cycles rather than a proof.
 - The tree stage now balances the builder's tree leaf by leaf and walks the scan chains again in leaf order
   (runs/cts_2.rst). On route-2's placement (run route-3) skew at SS fell from 108.8 to 50.3 ps and the port
   registers from +46.8 to +25.8 ps around the mean, at placement estimates, and the hold buffers of the tree
