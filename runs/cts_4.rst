@@ -1,5 +1,5 @@
 Run cts-4: the stream input's gate fed earlier after the leaf steps (not adopted)
-================================================================================
+=================================================================================
 
 The third attempt at the plan's 30 ps window for the port registers (specification, section Clocks). Run cts-2
 (runs/cts_2.rst) balanced the tree leaf by leaf, and route-3 then read the port registers of ``clk`` up to 33.2 ps
