@@ -188,7 +188,15 @@ over the southeast arm, the early capture leaf) stand.
 Release verdict
 ---------------
 
-RELEASE_VERDICT
+``signoff run signoff/kellswater_gre.toml --release -j 8 --out build/signoff/release`` on the same database, from
+commit abf86f0, after ``make signoff`` had ended (57.4 minutes, peak 12.1 GB; the own checks ran beside its first
+minutes)::
+
+   SIGNOFF PASS kellswater_gre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars every item passed, and the figures of ``runs/signoff.csv`` written by the sign-off above
+compared equal (record, 20 of 20). The project's clock report is not one of the sign-off's checks, and its miss
+stands in signoff/pending.
 
 Stage times
 -----------

@@ -29,8 +29,13 @@ checks passed except one: the clock report on the extracted design puts the stre
 skew, 31.5 ps, is within its limit of 50.85 ps). That miss has had three attempts (runs/cts_2.rst,
 runs/cts_4.rst) and stands in signoff/pending, so the block is signed off by the sign-off command but not against
 that window of the plan, and `make signoff` ends with status 2 on it. The run took 6 hours 8.5 minutes with a
-peak of 41.7 GB. `make handoff` built every hand-off view from this database (doc/integration.rst).
-runs/signoff.csv holds the run's figures.
+peak of 41.7 GB. `signoff run signoff/kellswater_gre.toml --release` on the same database gave SIGNOFF PASS
+with 29 checks passed under the release bars. `make handoff` built every hand-off view from this database
+(doc/integration.rst). runs/signoff.csv holds the run's figures.
+
+Release 1.0 is marked at the commit that records this run (tag `v1.0`), with the design files of abf86f0: by the
+sign-off command the block is signed off; against the specification's 30 ps port window it is not, and that one
+miss is listed below.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
