@@ -27,8 +27,10 @@ DRT_CORES ?= 12
 route: cts
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(DRT_CORES) route
+# The base variant's final report and its final database, without its GDS: the ECO stage starts from
+# that database and streams its own GDS, which is the one that sign-off reads.
 finish: route
-	$(ORFS) finish
+	$(ORFS) $(LOGS)/6_report.log $(RESULTS)/6_final.sdc
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
@@ -77,10 +79,12 @@ do-eco:
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# the whole sign-off of the ECO'd design, then the project's own checks on it
-# Every check runs, and the target fails at the end if any one of them failed.
+# the whole sign-off of the ECO'd design, and beside it the project's own checks on it, whose output is
+# kept in build/signoff/own_checks.log and shown after the sign-off. Every check runs, and the target
+# fails at the end if any one of them failed. Sign-off gets eleven threads and the own checks four.
 FINAL = $(ECO_RESULTS)/6_final.odb
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 11
+OWN_CHECK_CORES ?= 4
 
 .PHONY: signoff signoff-run own-checks clock-report final-paths
 final-paths:
@@ -106,11 +110,19 @@ worst-endpoints:
 
 clock-report:
 	rm -f $(ECO_LOGS)/6_clock_report.log
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/report_clock_final.tcl RUN_LOG_NAME_STEM=6_clock_report
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(OWN_CHECK_CORES) run RUN_SCRIPT=$(CURDIR)/flow/report_clock_final.tcl RUN_LOG_NAME_STEM=6_clock_report
 	grep -q "^clock report: PASS" $(ECO_LOGS)/6_clock_report.log
 
 signoff: eco
-	$(MAKE) signoff-run own-checks
+	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory signoff-run; run_status=$$?; \
+	wait $$own; own_status=$$?; \
+	echo "own checks (build/signoff/own_checks.log):"; \
+	cat build/signoff/own_checks.log; \
+	if [ $$run_status -ne 0 ]; then echo "FAIL signoff-run"; fi; \
+	if [ $$own_status -ne 0 ]; then echo "FAIL own-checks"; fi; \
+	[ $$run_status -eq 0 ] && [ $$own_status -eq 0 ]
 
 signoff-run:
 	signoff run signoff/kellswater_gre.toml -j $(SIGNOFF_CORES) --out build/signoff/full --record
