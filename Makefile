@@ -191,8 +191,9 @@ ci-flow:
 	scripts/check_floorplan $(CI_RESULTS)/3_5_place_dp.odb
 
 # hand-off views of the final ECO database of `make signoff`, in build/handoff, each read back by the
-# tool that uses it. Liberty models are written one corner to a session, because with both corners
-# loaded the fast model takes the slow clock-to-output delays.
+# tool that uses it. Liberty models are written, and the netlists timed, one corner to a session, because
+# with both corners loaded the fast model takes the slow clock-to-output delays, and the fast corner's
+# timing of the read-back differed from sign-off's.
 HANDOFF = $(CURDIR)/build/handoff
 HANDOFF_CORES ?= 2
 HANDOFF_RUN = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(HANDOFF_CORES) HANDOFF_DIR=$(HANDOFF) run
@@ -215,10 +216,12 @@ handoff:
 		RUN_SCRIPT=$(CURDIR)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_model_FF
 	$(HANDOFF_RUN) HANDOFF_LEF=$(HANDOFF)/kellswater_gre.lef \
 		RUN_SCRIPT=$(CURDIR)/flow/handoff_check_abstract.tcl RUN_LOG_NAME_STEM=handoff_check_abstract
-	$(HANDOFF_RUN) HANDOFF_MODE=func HANDOFF_NETLIST=kellswater_gre.v HANDOFF_PHYSICAL=0 \
-		RUN_SCRIPT=$(CURDIR)/flow/handoff_check_netlist.tcl RUN_LOG_NAME_STEM=handoff_check_func
-	$(HANDOFF_RUN) HANDOFF_MODE=shift HANDOFF_NETLIST=kellswater_gre_physical.v HANDOFF_PHYSICAL=1 \
-		RUN_SCRIPT=$(CURDIR)/flow/handoff_check_netlist.tcl RUN_LOG_NAME_STEM=handoff_check_shift
+	for corner in slow fast; do \
+	  $(HANDOFF_RUN) CORNERS=$$corner HANDOFF_MODE=func HANDOFF_NETLIST=kellswater_gre.v HANDOFF_PHYSICAL=0 \
+	    RUN_SCRIPT=$(CURDIR)/flow/handoff_check_netlist.tcl RUN_LOG_NAME_STEM=handoff_check_func_$$corner || exit 1; \
+	  $(HANDOFF_RUN) CORNERS=$$corner HANDOFF_MODE=shift HANDOFF_NETLIST=kellswater_gre_physical.v HANDOFF_PHYSICAL=1 \
+	    RUN_SCRIPT=$(CURDIR)/flow/handoff_check_netlist.tcl RUN_LOG_NAME_STEM=handoff_check_shift_$$corner || exit 1; \
+	done
 	scripts/port_arc_table $(HANDOFF)/work/port_arcs.txt build/signoff/full > $(HANDOFF)/port_arcs.rst
 
 pin-table:

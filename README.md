@@ -128,9 +128,9 @@ and Python 3 with NumPy. `.ci/run` installs Icarus Verilog and NumPy from the di
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, four-state reset simulation and `signoff run --only lock,design,bench,coverage,mutants` in the background, beside the flow through global placement with its checks, `signoff run --early` and `scripts/check_floorplan` on the legalized database. CI's flow (variant `ci`) places for legality alone, without timing-driven placement or repair |
-| `make signoff` | the flow from a clean checkout to GDS in `build/flow`, the threshold-swap ECO stage (`make eco`, variant `eco`), then `signoff run signoff/kellswater_gre.toml` whole with `--record` on its result, then the project's own checks: the scan shift simulation of the routed netlist, the four-state reset simulation, the SLVT share, the floorplan, utilization and scan targets, the clock report on the extracted design and the exception list at the lane accumulators |
+| `make signoff` | the flow from a clean checkout to GDS in `build/flow`, the threshold-swap ECO stage (`make eco`, variant `eco`), then `signoff run signoff/kellswater_gre.toml` whole with `--record` on its result, and beside it the project's own checks: the scan shift simulation of the routed netlist, the four-state reset simulation, the SLVT share, the floorplan, utilization and scan targets, the clock report on the extracted design and the exception list at the lane accumulators |
 | `make place`, `make cts`, `make route`, `make finish` | the flow up to a stage |
-| `make eco`, `make do-eco` | the ECO stage on the routed database: `flow/eco.tcl` chooses threshold swaps for setup, slew and hold, `flow/eco_apply.tcl` applies them to a copy and fails on any other change, then the flow's final report and GDS in the variant `eco` (`do-eco` without rebuilding the stages before it) |
+| `make eco`, `make do-eco` | the ECO stage on the routed database: `flow/eco.tcl` chooses threshold swaps for the clock buffers ahead of late port registers, hold, setup and slew, `flow/eco_apply.tcl` applies them to a copy and fails on any other change, then the flow's final report and GDS in the variant `eco` (`do-eco` without rebuilding the stages before it) |
 | `make handoff` | after `make signoff`, the hand-off views of the final ECO database in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlists with and without physical cells, SPEF, SDC of both modes), each read back by the tool that uses it; doc/integration.rst describes them |
 | `scripts/port_arc_table PORT_ARCS SIGNOFF_DIR` | the port arcs of the hand-off Liberty models against the sign-off's port timing, as the table of doc/integration.rst (`make handoff` writes it to build/handoff/port_arcs.rst) |
 | `make pin-table` | regenerates the pin tables of doc/integration.rst (doc/integration_pins.rst) from the final database |
