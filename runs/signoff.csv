@@ -12,8 +12,8 @@ kellswater_gre,group_lane_cycles,720
 kellswater_gre,hold_slack_ns,0.004019
 kellswater_gre,max_delays_ns,9.017
 kellswater_gre,period_ns,1.017
-kellswater_gre,power_mw,89.5451
-kellswater_gre,setup_slack_ns,0.011005
+kellswater_gre,power_mw,89.5546
+kellswater_gre,setup_slack_ns,0.011406
 kellswater_gre,synth_cells,124781
 kellswater_gre,timed_endpoints,54935
 kellswater_gre,wire_length_um,718689
