@@ -191,9 +191,8 @@ ci-flow:
 	scripts/check_floorplan $(CI_RESULTS)/3_5_place_dp.odb
 
 # hand-off views of the final ECO database of `make signoff`, in build/handoff, each read back by the
-# tool that uses it. Liberty models are written, and the netlists timed, one corner to a session, because
-# with both corners loaded the fast model takes the slow clock-to-output delays, and the fast corner's
-# timing of the read-back differed from sign-off's.
+# tool that uses it. Liberty models are written, and the netlists timed, one corner to a session, as the
+# sign-off times them, because with both corners loaded the fast model takes the slow clock-to-output delays.
 HANDOFF = $(CURDIR)/build/handoff
 HANDOFF_CORES ?= 2
 HANDOFF_RUN = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(HANDOFF_CORES) HANDOFF_DIR=$(HANDOFF) run

@@ -7,7 +7,7 @@ is left for that carrier's channel estimator. Ports, registers and their rules a
 interface specification, and the budgets behind the figures below in the Kellswater-GRE specification, section
 Timing budgets.
 
-The views were built from the routed database of the release run ``release-1`` after its ECO stage, and every
+The views were built from the routed database of the release run ``release-2`` after its ECO stage, and every
 figure in these notes comes from that run unless another run is named. The misses that remain are listed at the
 end.
 
@@ -74,7 +74,7 @@ arm. Inside the block the mesh continues on M8 at the same pitch, then on M7 (10
 (2.16 µm) and the M1 and M2 cell rails (0.54 µm). The SoC grid must land its own M9 straps on the block's pins at
 their x positions, which change with a mirrored orientation, and must not place M8 over the L.
 
-The sign-off of ``release-1`` gives 89.5 mW at the activity of the workload run (the testbench run
+The sign-off of ``release-2`` gives 89.6 mW at the activity of the workload run (the testbench run
 ``test=workload``), 54.9 mW of it in the macros and 8.8 mW in the clock network. The macro figure is their typical views plus the figures of the
 specification added for each instance, 5 mW for each ``fakeram_256x128``, 3 mW for each ``fakeram_256x64`` and
 1.5 mW for each ``fakeregfile_64x64`` (22 mW in all), so it is an estimate. At that power, with the SoC grid
@@ -97,7 +97,7 @@ Clocks
      - south edge, x = 70.476 µm
      - 983.04 MHz (1,017 ps)
      - eight times the instance's own carrier sample rate of 122.88 MHz
-     - 364.0 / 223.1 ps
+     - 363.9 / 223.1 ps
    * - ``pclk``
      - south edge, x = 237.996 µm
      - 100 MHz (10 ns)
@@ -186,7 +186,7 @@ The block has eight scan chains, each in one clock domain and each with its own 
 pin. Shift runs at 200 MHz on both clocks with ``scan_en`` and ``test_mode`` held at 1, and ``test_mode``
 bypasses the reset synchronizers, so the tester drives each domain's reset from its pin. In shift the scan ports
 have 1.0 ns outside delay against the 5 ns period, and the resets are bounded at 2.5 ns. The chains were shifted
-through the routed netlist of ``release-1`` by the scan shift simulation.
+through the routed netlist of ``release-2`` by the scan shift simulation.
 
 .. list-table::
    :header-rows: 1
@@ -211,9 +211,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final ECO database of ``make signoff`` into ``build/handoff`` and reads
-each one back with the tool that uses it. It fails on any error of a tool or of a read-back. On ``release-1``'s
-database it took 28.7 minutes at two threads, beside that run's sign-off, in eight OpenROAD sessions run one after
-another, the largest of them 3.3 GB. Its last step writes the comparison of the models' port arcs with the
+each one back with the tool that uses it. It fails on any error of a tool or of a read-back. On ``release-2``'s
+database it took 16.7 minutes at two threads, beside that database's release verdict, in ten OpenROAD sessions run
+one after another, each netlist timed one corner to a session. Its last step writes the comparison of the models' port arcs with the
 sign-off's port timing (``scripts/port_arc_table``) to ``build/handoff/port_arcs.rst``.
 
 .. list-table::
@@ -246,19 +246,21 @@ sign-off's port timing (``scripts/port_arc_table``) to ``build/handoff/port_arcs
      - the block's constraints in each mode, as the sign-off reads them
      - in the timer runs
 
-The read-back of ``release-1``'s views gave the following. The netlist, SPEF and SDC reproduce the sign-off's
-slack within 2 ps, except for hold in ``shift`` at FF. The read-back's SDC refers the port delays to one register
-for both corners, where the sign-off takes the register nearest the mean at each corner, which accounts for the
-1.9 ps of setup at SS on the port paths of the result queue. In ``shift`` the sign-off's worst hold endpoint at FF
-(+4.0 ps, the same as in ``func``) is not timed as a hold endpoint by the read-back, which reads +6.7 ps; that
-difference is not resolved.
+The read-back of ``release-2``'s views gave the following. The netlist, SPEF and SDC reproduce the sign-off's
+slack in ``func`` within 2 ps. The read-back's SDC refers the port delays to one register for both corners, where
+the sign-off takes the register nearest the mean at each corner, which accounts for the 1.5 ps of setup at SS on
+the port paths of the result queue. In ``shift``, ``test_mode`` holds every clock gate's test enable at 1, and
+OpenSTA then passes no clock edge through the gate, so the registers behind the gates launch no path in the
+read-back. The sign-off times them, and its worst hold path in ``shift`` starts at one of them (lane 3 to the
+series unit, +4.0 ps at FF, the same as in ``func``). An SoC timed in OpenSTA must therefore take the block's
+hold in ``shift`` from the sign-off, not from its own run of these views.
 
 .. list-table::
    :header-rows: 1
 
    * - Read-back
      - Result
-     - Sign-off of ``release-1``
+     - Sign-off of ``release-2``
    * - LEF
      - L outline, 414 signal pins on M4 and M5 on the outline, VDD and VSS on M9, obstructions of exactly the L
        (39,728 µm²) on M1 to M8
@@ -267,11 +269,11 @@ difference is not resolved.
      - every data port timed in the top netlist, except ``paddr[1:0]``, which the block does not decode
      - no counterpart
    * - ``kellswater_gre.v``, SPEF, ``func``
-     - setup +12.9 ps and hold +25.5 ps at SS, setup +159.6 ps and hold +4.0 ps at FF
-     - +11.0, +25.5, +159.4 and +4.0 ps
+     - setup +12.9 ps and hold +26.0 ps at SS, setup +159.7 ps and hold +4.0 ps at FF
+     - +11.4, +26.0, +159.3 and +4.0 ps
    * - ``kellswater_gre_physical.v``, SPEF, ``shift``
-     - setup +1,771.4 ps and hold +25.5 ps at SS, setup +2,077.0 ps and hold +6.7 ps at FF
-     - +1,771.4, +25.5, +2,077.0 and +4.0 ps
+     - setup +1,771.4 ps and hold +28.8 ps at SS, setup +2,077.0 ps and hold +9.3 ps at FF
+     - +1,771.4, +26.0, +2,077.0 and +4.0 ps
 
 In both netlist runs 567 drivers have no parasitics (569 with the physical cells), and none of them has a load.
 They are the tree's dummy loads, leaf buffers without sinks and ``paddr[1:0]``.
@@ -296,12 +298,12 @@ The views have these limits:
   with the netlist. With the Liberty models the SoC times against its own clocks, and the budgets count from the
   mean arrivals under Clocks.
 
-The port arcs of the models are compared below with the port timing of the sign-off of ``release-1`` in mode
+The port arcs of the models are compared below with the port timing of the sign-off of ``release-2`` in mode
 ``func``, setup at SS and hold at FF (``scripts/port_arc_table``). The models' slack is that of the port with the
 worst slack in each group, with the budgets above applied from the mean arrivals under Clocks and the 5 fF load,
 and the arc shown is that port's. An input's arc is its setup or hold constraint at ``clk`` or ``pclk``, and an
 output's arc its clock-to-output delay. The models carry neither the 5% derates nor the sign-off's input driver,
-and their slack is 1.7 to 53.6 ps larger than the sign-off's.
+and their slack is 1.7 to 53.3 ps larger than the sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -314,23 +316,23 @@ and their slack is 1.7 to 53.6 ps larger than the sign-off's.
    * - stream inputs
      - setup, SS
      - 118.1
-     - 145.0
-     - 91.4
+     - 145.1
+     - 91.8
    * - ``ch_tready``
      - setup, SS
      - 573.3
-     - 417.6
-     - 406.8
+     - 417.5
+     - 406.4
    * - request inputs and ``rsp_ready``
      - setup, SS
      - 12.2
      - 60.9
-     - 11.0
+     - 11.4
    * - ``req_ready`` and result outputs
      - setup, SS
      - 618.0
-     - 183.0
-     - 168.7
+     - 182.9
+     - 168.3
    * - APB inputs
      - setup, SS
      - 428.2
@@ -344,33 +346,33 @@ and their slack is 1.7 to 53.6 ps larger than the sign-off's.
    * - ``scan_in``
      - setup, SS
      - -159.4
-     - 482.4
-     - 446.1
+     - 482.5
+     - 446.5
    * - ``scan_out``
      - setup, SS
      - 650.3
-     - 400.7
-     - 382.0
+     - 400.6
+     - 381.6
    * - stream inputs
      - hold, FF
-     - 181.5
-     - 33.7
-     - 6.1
+     - 180.4
+     - 34.7
+     - 8.3
    * - ``ch_tready``
      - hold, FF
      - 319.5
      - 88.4
-     - 80.6
+     - 80.7
    * - request inputs and ``rsp_ready``
      - hold, FF
      - 160.3
      - 54.8
-     - 21.2
+     - 21.0
    * - ``req_ready`` and result outputs
      - hold, FF
      - 288.8
      - 57.7
-     - 50.1
+     - 50.2
    * - APB inputs
      - hold, FF
      - 21.7
@@ -385,12 +387,12 @@ and their slack is 1.7 to 53.6 ps larger than the sign-off's.
      - hold, FF
      - 167.3
      - 47.8
-     - 13.3
+     - 13.2
    * - ``scan_out``
      - hold, FF
      - 308.7
      - 77.6
-     - 70.2
+     - 70.3
 
 The SoC must apply its own derates to the block's arcs. Where it cannot, its margin must cover the differences
 above, which are largest on the stream and request inputs.
@@ -399,12 +401,10 @@ above, which are largest on the stream and request inputs.
 Listed misses
 -------------
 
-The sign-off of ``release-1`` passed. One target of the specification is missed, and it stands in the project's
-pending list.
+The sign-off of ``release-2`` passed, and so did the project's own checks. The registers on the ``clk`` port paths
+arrive up to 23.3 ps after their mean arrival at SS (15.0 ps at FF), within the plan's window of 30 ps, and the
+sign-off's port skew is 23.1 ps (at most 50.85 ps). Two limits of the views remain:
 
-* The registers on the ``clk`` port paths arrive up to 32.4 ps after their mean arrival at SS (18.1 ps at FF),
-  against the plan's window of 30 ps. They are the stream input's registers at the notch. The sign-off's own
-  window (50.85 ps, read 31.5 ps) is met, and the port budgets above were met with the real arrivals, which the
-  Liberty models contain.
-* The read-back of the ``shift`` netlist does not time the sign-off's worst hold endpoint at FF as a hold
-  endpoint (above), so it reads +6.7 ps where the sign-off reads +4.0 ps.
+* The read-back of the ``shift`` netlist in OpenSTA leaves the registers behind the clock gates untimed, so it
+  reads hold +9.3 ps at FF where the sign-off reads +4.0 ps (above).
+* The Liberty models carry no derate, so their port slack is up to 53.3 ps larger than the sign-off's (above).

@@ -20,3 +20,4 @@ cts-3,tree stage only: gate-level step and 32 ps delay stages on route-2's place
 route-3,routed on route-2's placement with the balanced tree and reordered chains; ECO; sign-off (timing from sign-off),127415,16975,,0.0120,0,0.0023,0,0,15.9,,39.6,route_3.rst
 cts-4,tree stage only: gated subtrees fed earlier after the leaf steps on the release placement (not adopted),,,,,,,,,,22.2,2.8,cts_4.rst
 release-1,make signoff from a clean checkout with the global-route margins of 30/25% and the ECO hold step; sign-off PASS; own clock report 32.4 ps against 30 (timing from sign-off),127858,17079.1,,0.0110,0,0.0040,0,0,15.8,368.5,41.7,release_1.rst
+release-2,make signoff from a clean checkout alone on the machine with the ECO clock step; sign-off PASS; every own check passed; port registers 23.3 ps (timing from sign-off),127858,17079.1,,0.0114,0,0.0040,0,0,15.8,191.1,41.4,release_2.rst

@@ -10,7 +10,7 @@ the SoC places four of them, one for each 100 MHz carrier.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed database of the release run `release-1` after its ECO stage (runs/release_1.rst): the
+The picture is the routed database of the release run `release-2` after its ECO stage (runs/release_2.rst): the
 L outline with the channel estimator's notch at the northeast, the channel store against the north edge of the
 northwest arm, the working banks along the south edge of the elbow and the Gram store in the southeast arm.
 
@@ -19,46 +19,43 @@ northwest arm, the working banks along the south edge of the elbow and the Gram 
 The RTL was frozen at commit dd74c83 (specification, section RTL freeze), and changed once since, with its reason
 in the specification's list of changes after the freeze.
 
-**Release 1.0** is the database of run `release-1`: one `make signoff` from a clean checkout with an empty build
-folder at the pinned thread counts (runs/release_1.rst). Its stages ran from commit 38f652d up to the tree,
-0e6feff for routing (the global-route repair's wider margins), 47a0ea7 for the ECO stage (its hold step) and
-abf86f0 for the sign-off, each commit checked out before the stage that reads its change, so that abf86f0 repeats
-the run. **The sign-off gave SIGNOFF PASS, with 28 checks passed** and none failed. The project's own
-checks passed except one: the clock report on the extracted design puts the stream input's port registers up to
-32.4 ps after the mean clock arrival at SS, against the specification's window of 30 ps (sign-off's own port
-skew, 31.5 ps, is within its limit of 50.85 ps). That miss has had three attempts (runs/cts_2.rst,
-runs/cts_4.rst) and stands in signoff/pending, so the block is signed off by the sign-off command but not against
-that window of the plan, and `make signoff` ends with status 2 on it. The run took 6 hours 8.5 minutes with a
-peak of 41.7 GB. `signoff run signoff/kellswater_gre.toml --release` on the same database gave SIGNOFF PASS
-with 29 checks passed under the release bars. `make handoff` built every hand-off view from this database
-(doc/integration.rst). runs/signoff.csv holds the run's figures.
+**Release 1.1** is the database of run `release-2`: one `make signoff` from a clean checkout with an empty build
+folder at the pinned thread counts (runs/release_2.rst). Its stages ran from commit 08a5b20 up to the final report
+and from cb03ffa, which adds the ECO stage's clock step, for the ECO stage and the sign-off, so that cb03ffa
+repeats the run. **The sign-off gave SIGNOFF PASS, with 28 checks passed** and none failed, and every one of the
+project's own checks passed, the clock report's port window among them (23.3 ps against 30 ps). `make signoff`
+ended with status 0 after 3 hours 11 minutes, with a peak of 39.5 GiB. `signoff run signoff/kellswater_gre.toml
+--release` on the same database, from the commit with the pending list emptied (ebea8c0), gave SIGNOFF PASS with 29
+checks passed under the release bars. `make handoff` built every hand-off view from this database
+(doc/integration.rst). runs/signoff.csv holds the run's figures. The block is signed off, and signoff/pending is
+empty.
 
-Release 1.0 is marked at the commit that records this run (tag `v1.0`), with the design files of abf86f0: by the
-sign-off command the block is signed off; against the specification's 30 ps port window it is not, and that one
-miss is listed below.
+Release 1.1 is marked at the commit that records this run (tag `v1.1`). Release 1.0 (tag `v1.0`, run release-1,
+runs/release_1.rst) has the same placement and routes, with the threshold swaps of an ECO stage without the clock
+step, and misses the port window at 32.4 ps.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV), `func`, extracted | 1.017 ns | +11.0 ps worst setup slack at SS, +112.8 ps at TT, +159.4 ps at FF | release-1, sign-off |
-| Hold, both modes, extracted | met | +4.0 ps at FF, +13.7 ps at TT, +25.5 ps at SS | release-1, sign-off |
-| Throughput, group_cycles x lanes | at most 800 | 180 x 4 = 720 | release-1, sign-off bench (test=workload) |
-| Latency of an uncontended request | at most 300 cycles | 281 cycles, the groups of one parity (mixed groups 266 to 278) | release-1, sign-off bench (test=workload) |
-| Gram build | (9,216 cycles planned) | 9,236 cycles | release-1, sign-off bench |
-| Cells | 124,800 at synthesis (first estimate 48,000), synthesis at most 144,000 | 124,781 synthesized; 127,858 standard cells placed after routing | release-1 |
-| Starting utilization of the L | 54% | 54.6% (scripts/check_floorplan) | release-1 |
-| SLVT share | at most 35% | 15.8% | scripts/slvt_share on release-1 |
-| Port registers around the mean clock arrival | within 30 ps | **32.4 ps at SS** (missed) and 18.1 ps at FF in the clock report on the extracted design; 31.5 ps in sign-off's port skew (limit 50.85 ps) | release-1 |
-| Clock skew and insertion of `clk` at SS | (reported) | 62.1 ps and 364.0 ps in sign-off (route-2: 99.5 ps and 380.2 ps in the clock report) | release-1, sign-off |
-| Clock slew at TT | at most 60 ps | 43.0 ps at the worst of 13,148 pins | release-1, sign-off |
-| Signal slew and capacitance | Liberty limits | met at SS, TT and FF | release-1, sign-off |
-| Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions on release-1 |
-| Scan shift through all 8 chains | passes | passes on the routed netlist | tests/scan on release-1 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | release-1, sign-off |
-| Coverage (lines / branches) | 90% / 90% | 99.2% / 96.9% | release-1, sign-off |
-| Static IR drop per rail | 2% | 0.93% (6.5 mV; workload activity and the macro powers of the limits, 89.5 mW) | release-1, sign-off |
-| DRC, LVS, routing | clean | DRC clean in the judged rules on the deck's 111 sampled windows of 551, LVS clean, no open, short or rule violation; the antenna check is not applicable (the kit has no antenna rules) | release-1, sign-off |
-| Final netlist against the RTL | equal | every register, output and macro input proved, except 13 of 42,257 compare points matched over 20,000 random cycles | release-1, sign-off |
-| `make signoff` from a clean checkout | one six-hour session, under 44 GB | 6 h 8.5 min (trial runs beside it), 41.7 GB | release-1 |
+| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV), `func`, extracted | 1.017 ns | +11.4 ps worst setup slack at SS, +113.2 ps at TT, +159.3 ps at FF | release-2, sign-off |
+| Hold, both modes, extracted | met | +4.0 ps at FF, +14.4 ps at TT, +26.0 ps at SS | release-2, sign-off |
+| Throughput, group_cycles x lanes | at most 800 | 180 x 4 = 720 | release-2, sign-off bench (test=workload) |
+| Latency of an uncontended request | at most 300 cycles | 281 cycles, the groups of one parity (mixed groups 266 to 278) | release-2, sign-off bench (test=workload) |
+| Gram build | (9,216 cycles planned) | 9,236 cycles | release-2, sign-off bench |
+| Cells | 124,800 at synthesis (first estimate 48,000), synthesis at most 144,000 | 124,781 synthesized; 127,858 standard cells placed after routing | release-2 |
+| Starting utilization of the L | 54% | 54.6% (scripts/check_floorplan) | release-2 |
+| SLVT share | at most 35% | 15.8% | scripts/slvt_share on release-2 |
+| Port registers around the mean clock arrival | within 30 ps | 23.3 ps at SS and 15.0 ps at FF in the clock report on the extracted design; 23.1 ps in sign-off's port skew (limit 50.85 ps) | release-2 |
+| Clock skew and insertion of `clk` at SS | (reported) | 56.7 ps and 363.9 ps in sign-off (route-2: 99.5 ps and 380.2 ps in the clock report) | release-2, sign-off |
+| Clock slew at TT | at most 60 ps | 43.0 ps at the worst of 13,148 pins | release-2, sign-off |
+| Signal slew and capacitance | Liberty limits | met at SS, TT and FF | release-2, sign-off |
+| Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions on release-2 |
+| Scan shift through all 8 chains | passes | passes on the routed netlist | tests/scan on release-2 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | release-2, sign-off |
+| Coverage (lines / branches) | 90% / 90% | 99.2% / 96.9% | release-2, sign-off |
+| Static IR drop per rail | 2% | 0.93% (6.5 mV; workload activity and the macro powers of the limits, 89.6 mW) | release-2, sign-off |
+| DRC, LVS, routing | clean | DRC clean in the judged rules on the deck's 111 sampled windows of 551, LVS clean, no open, short or rule violation; the antenna check is not applicable (the kit has no antenna rules) | release-2, sign-off |
+| Final netlist against the RTL | equal | every register, output and macro input proved, except 13 of 42,257 compare points matched over 20,000 random cycles | release-2, sign-off |
+| `make signoff` from a clean checkout | one six-hour session, under 44 GB | 3 h 11.1 min, 39.5 GiB (42.4 GB); release-1 took 6 h 8.5 min on the earlier machine | release-2 |
 
 The planned size is 124,800 cells at synthesis, corrected from the first estimate of 48,000, and sign-off holds the
 synthesized netlist to 144,000 (1.5 times the locked `cells` setting of 96,000). The rate unit alone is about
@@ -72,9 +69,6 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 
 ## Listed misses and weaknesses
 
-- The clock report's port window of signoff/pending: the stream input's port registers arrive up to 32.4 ps after
-  the mean at SS on release-1's extracted design, against the specification's 30 ps (figures above, and the
-  attempts below).
 - An ECO that adds cells cannot be routed on this machine: a detailed route of the whole block in ECO mode ran out
   of the 47 GB (run eco-1). The ECO stage is therefore threshold swaps only, and fixes that need cells are made in
   the flow before routing.
@@ -85,22 +79,19 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 - `make ci` took 22.5 minutes in run ci-2 (empty build folder and HOME, six flow threads) against an aim of 20,
   and 61 minutes before its placement was cut to what its checks read (runs/ci_time.rst). Synthesis, which is
   the release flow's and single-threaded, takes 11 of the 22.5 minutes and the early sign-off 3.5.
-- `make signoff` from a clean checkout took 6 hours 8.5 minutes in release-1, 8.5 minutes over the six-hour
-  session that it must fit. Trial runs of six threads shared the machine during its tree and global-route
-  stages (about 6 minutes), the wider repair margins added about 5 minutes to global routing, and detailed
-  routing took 132 minutes at twelve threads (runs/release_1.rst, section Stage times). It has not been run
-  alone on the machine.
+- `make signoff` fits the six-hour session on the present machine (3 hours 11 minutes in release-2) but took
+  6 hours 8.5 minutes on the earlier one (release-1, with trial runs beside its tree and global-route stages),
+  and has not been repeated there. Detailed routing is a third of it (64 minutes at twelve threads).
 - The sign-off's DRC ran its deck on 111 of the die's 551 windows (the command's sample), and its RTL
   comparison left 13 of 42,257 compare points to 20,000 random cycles rather than a proof.
-- The tree stage now balances the builder's tree leaf by leaf and walks the scan chains again in leaf order
-  (runs/cts_2.rst). On route-2's placement (run route-3) skew at SS fell from 108.8 to 50.3 ps and the port
-  registers from +46.8 to +25.8 ps around the mean, at placement estimates, and the hold buffers of the tree
-  stage from 4,469 to 2,014. The trunk is still the builder's and not one planned from the floorplan. The plan's
-  30 ps port window has had three attempts: the leaf balancing (cts-2, 39.4 to 33.2 ps routed), whole gated
-  subtrees moved before the leaf steps (cts-3, skew worse) and the stream input's gate fed earlier after them
-  (cts-4, 1 ps at placement estimates for 170 more hold buffers; runs/cts_4.rst). Neither of the last two is in
-  the flow. The registers that miss it after routing sit on the ungated leaves at the notch, which the tree
-  stage balances to the estimate and which arrive 13 ps later, relative to the mean, once routed.
+- The tree stage balances the builder's tree leaf by leaf and walks the scan chains again in leaf order
+  (runs/cts_2.rst), and the trunk is still the builder's, not one planned from the floorplan. The tree stage
+  alone leaves the stream input's port registers at the notch outside the plan's 30 ps window once routed
+  (32.4 ps in release-1), because it balances them to its placement estimate and their routed clock wires are
+  slower. Three attempts in the tree stage did not close it (cts-2, cts-3, cts-4; runs/cts_4.rst). The window is
+  met by the ECO stage's clock step, which swaps the seven leaf buffers there and one above them to SLVT on the
+  extracted parasitics (23.3 ps in release-2). A tree that needs no such step would need a clock-wire estimate
+  that matches the extraction at the notch.
 - Mutants 3 and 27 of the full draw and 104 of the control draw survive. Each changes a state that no legal
   input reaches or that no port shows (seven groups in flight where four slots allow four, the alpha overflow
   test, which needs lambda z of 16 where it stays below 16/7, and an OR of diagonals that is read before the
