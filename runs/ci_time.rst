@@ -102,3 +102,27 @@ to ``flow/check_supply.tcl``. The new call was compared with the old one only on
 copy with the moved tap. ci-0's log gives no time for the four-state reset run or ``check_floorplan``,
 and ci-1 and ci-2 ran the model tests and the reset run in the background without time stamps. Run alone
 after ci-2 they took 7.4 s and 0.7 s.
+
+Run ci-3 on the present machine
+-------------------------------
+
+The machine was replaced after ci-2, so ``.ci/run`` ran once more at commit ebea8c0, in a fresh checkout with an
+empty build folder and an empty HOME, with nothing else of this project running. It passed in 809 s, of which
+``make ci`` took 13 minutes 23 seconds (17:15:52 to 17:29:15)::
+
+   part                              ci-2       ci-3
+   synthesis (1_1 to 1_synth)        11:19      6:27 (main step 5:56)
+   floorplan (2_1 to 2_4)             2:23      1:28
+   global placement 3_3               2:59      1:43
+   detailed placement 3_5             1:06      0:42
+   early sign-off                     3:33      1:53
+   make ci, total                    22:27     13:23
+
+The checks in the background (model tests, the four-state reset run and the sign-off checks) had ended at 17:23:03,
+7:11 in, by the time of their report, with the mutants at 426 s, against 10:27 and 619 s in ci-2.
+
+Before ci-3, two settings were tried on the same machine, beside the synthesis and placement of run release-2: the
+flow at twelve threads in place of six gave global placement in 1:31.7 against 1:33.7, and the early sign-off with
+``-j 12`` took 124 s against 133 s without it. Neither is kept. On this machine the run is inside the aim of 20
+minutes with no further change. The CI service times its own machine, which took 1,299 s (21.7 minutes) for the
+landing of release-1's records; ci-3 says nothing of that machine.
