@@ -198,9 +198,18 @@ found here: the sign-off's worst hold path in ``shift`` starts at a register of 
 OpenSTA passes no clock edge through the gate, so the read-back finds no path from that register ("No paths
 found"). The sign-off times it. doc/integration.rst gives the SoC this limit.
 
+A trial after the run
+---------------------
+
+The clock and hold steps were run again on a copy of the ECO stage's routed database and its SPEF, with the target
+at 12 ps. Three rounds swapped 15 buffers and took the port registers from 32.4 to 16.9 ps after the mean, with
+setup unchanged at +16.6 ps. Hold in the ECO's own timing went from -0.5 to +4.0 ps at FF with no hold swap at all,
+because the misses were the stream input's port paths, which the earlier capture mends. A lower target would
+therefore give more margin in the window, but it was not adopted, since it would need another release run.
+
 Not checked
 -----------
 
 The run has not been repeated on release-1's machine, so the six-hour bound is met on this machine only. The clock
 step's hold guard was exercised on the tree database with estimated parasitics, where its undo ran, but did not
-fire on the routed database.
+fire on the routed database, where the clock step has so far only improved hold.
