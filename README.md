@@ -83,6 +83,9 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 - `make signoff` fits the six-hour session on the present machine (3 hours 11 minutes in release-2) but took
   6 hours 8.5 minutes on the earlier one (release-1, with trial runs beside its tree and global-route stages),
   and has not been repeated there. Detailed routing is a third of it (64 minutes at twelve threads).
+- In `shift`, OpenSTA passes no clock edge through a clock gate whose test enable `test_mode` holds at 1, so the
+  hand-off read-back leaves the registers behind the gates untimed and reads hold +9.3 ps at FF where the sign-off,
+  which times them, reads +4.0 ps (doc/integration.rst, section Hand-off views).
 - The sign-off's DRC ran its deck on 111 of the die's 551 windows (the command's sample), and its RTL
   comparison left 13 of 42,257 compare points to 20,000 random cycles rather than a proof.
 - The tree stage balances the builder's tree leaf by leaf and walks the scan chains again in leaf order
