@@ -213,8 +213,8 @@ Hand-off views
 ``make handoff`` builds the views from the final ECO database of ``make signoff`` into ``build/handoff`` and reads
 each one back with the tool that uses it. It fails on any error of a tool or of a read-back. On ``release-2``'s
 database it took 16.7 minutes at two threads, beside that database's release verdict, in ten OpenROAD sessions run
-one after another, each netlist timed one corner to a session. Its last step writes the comparison of the models' port arcs with the
-sign-off's port timing (``scripts/port_arc_table``) to ``build/handoff/port_arcs.rst``.
+one after another, each netlist timed one corner to a session. Its last step writes the comparison of the models'
+port arcs with the sign-off's port timing (``scripts/port_arc_table``) to ``build/handoff/port_arcs.rst``.
 
 .. list-table::
    :header-rows: 1
