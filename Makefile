@@ -20,10 +20,11 @@ place: floorplan
 	$(ORFS) place
 cts: place
 	$(ORFS) cts
-# Detailed routing holds most of the block in memory whatever the thread count (38.6 GB at eight
-# threads in route-2, 41.4 GB at twelve in route-1, on a 47 GB machine), so it gets twelve threads and
-# the stages before and after it eight.
-DRT_CORES ?= 12
+# Detailed routing holds most of the block in memory and adds about 0.7 GB a thread (38.6 GB at eight
+# threads in route-2, 41.4 GB at twelve in route-1, 43.1 GB at twelve in release-3's trial continuation,
+# on a 47 GB machine whose runs keep under 44 GB), so it gets ten threads and the stages before and
+# after it eight.
+DRT_CORES ?= 10
 route: cts
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(DRT_CORES) route

@@ -1,3 +1,29 @@
+# second setup repair on the rerouted nets
+# The stage's setup repair judges each change on the parasitics of the global routes as they were when it
+# began. In placement trial p10 its last iteration read -8.0 ps, and the same repair's closing report, with
+# the changed nets routed again, read -26.4 ps at 23 endpoints in lane 1's partial products, so the stage
+# ended at -27.3 ps. A second pass starts from the rerouted parasitics; hold is then mended again without
+# margin, as in the first pass.
+estimate_parasitics -global_routing
+set ::grt_setup_first [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$::grt_setup_first < 0.0} {
+  repair_timing_helper -setup
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_setup.rpt
+  estimate_parasitics -global_routing
+  set ::grt_setup_second [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  repair_timing_helper -hold
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_hold.rpt
+  estimate_parasitics -global_routing
+  utl::info FLW 962 [format "second setup repair: setup %.1f ps before, %.1f ps after, %.1f ps after its hold repair" \
+    $::grt_setup_first $::grt_setup_second [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+} else {
+  utl::info FLW 962 [format "second setup repair skipped: setup %.1f ps" $::grt_setup_first]
+}
+
 # design rules again after the timing repair
 # The setup repair swaps thresholds and sizes after repair_design has run, and left 120 pins in the
 # reciprocal unit above the 320 ps slew limit of the Liberty (runs/route_1.rst). repair_design passes
