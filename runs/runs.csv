@@ -33,3 +33,4 @@ recover-1,power recovery by threshold on release-2's ECO database (trial stage; 
 release-3,make signoff from a clean checkout of 723cc0c; stopped in detailed routing (DRT-0255 at bank pins off the M4 tracks),,,,0.0008,,-0.0015,0,,,110.9,31.1,release_3.rst
 release-3 trial,release-3's global-routed database with the banks and the upper Gram store moved onto the M4 tracks and routed globally again; detailed routing clean (828814 um) and final report stopped (PSM-0069: moved macros unpowered),,,,,,,0,0,,54.4,43.1,release_3.rst
 p10,floorplan to global route of 6e26f04 (Gram store origin up to the x grid) from release-3's netlist: reciprocal unit 93.0% inside its region after placement and 92.6% after global routing; figures of the global-route stage,,,,-0.0273,,-0.0006,0,,,63.2,4.3,release_3.rst
+release-4,make signoff from a clean checkout of 2558a1e; SIGNOFF FAIL (setup -6.3 ps at SS on 1 endpoint; hold -4.2 ps at FF on 15 stream input paths; 3 slew misses in the response queue),126516,17613,,-0.0063,-0.0063,-0.0042,0,0,18.2,170.0,42.8,release_4.rst

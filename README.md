@@ -20,11 +20,15 @@ The RTL was frozen at commit dd74c83 (specification, section RTL freeze), and ch
 in the specification's list of changes after the freeze.
 
 **The flow on main is not signed off.** Since commit e056e68 it places each unit in a region of the floorplan
-(specification, section Floorplan; runs/place_5.rst). The release run `release-3`, one `make signoff` from a clean
-checkout of 723cc0c, stopped in detailed routing (DRT-0255) at the pins of three working banks, whose origins put
-every pin 12 nm off the M4 tracks (runs/release_3.rst). Commit 4523a54 puts every macro pin on its track and
-6e26f04 keeps the reciprocal unit inside its region, and no `make signoff` has yet been run from a clean checkout
-of either. The signed-off release is still release 1.1.
+(specification, section Floorplan; runs/place_5.rst). The release run `release-4`, one `make signoff` from a clean
+checkout of 2558a1e with nothing else running, routed the block in 2 hours 50.0 minutes at a peak of 42.8 GB and
+gave **SIGNOFF FAIL**, with 26 checks passed and two failed (runs/release_4.rst): setup -6.3 ps at SS on one
+endpoint (request unit to reciprocal unit), hold -4.2 ps at FF on 15 input paths from `ch_tdata` to the notch's beat
+registers, and three pins of the response queue at 0.374 ns against the 0.32 ns slew limit. Its own checks failed
+the clock report's port window (-45.4 to +24.0 ps around the mean at SS, against 30 ps) and passed the rest, the
+region share among them (92.6 to 99.9% of each unit of over 1,000 cells inside its region on the final database).
+`signoff run --release` and `make handoff` were not run on it. The earlier release run `release-3` (723cc0c)
+stopped in detailed routing (runs/release_3.rst). The signed-off release is still release 1.1.
 
 **Release 1.1 is commit 5005662**, which records run `release-2`: one `make signoff` from a clean checkout with an
 empty build folder at the pinned thread counts (runs/release_2.rst). Its stages ran from commit 08a5b20 up to the
@@ -116,6 +120,12 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
   the ECO stage's threshold swaps: on route-3's routed database its hold step took the worst endpoint from -1.9 to
   +1.1 ps in the ECO's own timing, which reads about 4 ps worse than sign-off. A first hold step that read paths
   through the timer's path objects stopped the timer and is replaced.
+- Release-4 misses sign-off on three counts, none yet traced on its database: the early clock of the stream input's
+  port registers at the notch (45.4 ps before the mean at SS), which the ECO stage's clock step does not move and
+  which leaves 15 hold misses at FF from `ch_tdata`; three slew misses in the response queue that neither the
+  global-route stage's drive step nor the ECO stage's flavor swap mends; and one setup path of -6.3 ps from the
+  request unit to the reciprocal unit. Its wire (812,880 um), power (34.9 mW outside the macros) and SLVT share
+  (18.2%) are above the targets of 650,000 um, 31.2 mW and 15.8% (runs/release_4.rst).
 - Release 1.1's placement spreads the rate unit over three areas and puts lanes 0 to 2 away from their working
   banks (runs/placed_units.png). The flow on main places each unit in its region of the floorplan, with every
   unit of over 1,000 cells 93.0 to 100% inside it after detailed placement (trial p10 of the present floorplan;
