@@ -44,10 +44,19 @@ dict for {region entry} $regions {
 # units by hierarchy
 set region_of_inst [dict create]
 set glue {}
+set tie_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isFixed] || ![$master isCore]} continue
   set region [region_of [$inst getName]]
+  # A tie cell goes with its loads, which may lie in another unit: the rate unit's constant bit 127
+  # of result_data reaches only the response queue, and with its tie fenced in the rate region, at the
+  # far end of the block, the tie drove that net across the die at 374 ps of slew (run release-4).
+  if {[regexp {^TIE(HI|LO)} [$master getName]]} {
+    lappend glue $inst
+    incr tie_cells
+    continue
+  }
   if {$region ne ""} {
     dict set region_of_inst [$inst getName] $region
   } else {
@@ -186,4 +195,5 @@ dict for {region entry} $regions {
     $region $left $bottom $right $top [expr {[dict exists $cells $region] ? [dict get $cells $region] : 0}] \
     $cell_area [expr {($right - $left) * ($top - $bottom)}]]
 }
+utl::info FLW 1054 "$tie_cells tie cells placed with their loads"
 utl::info FLW 1052 "$unit_cells cells by hierarchy, $at_ports at the ports, [expr {[dict size $region_of_inst] - $unit_cells - $at_ports - [llength $glue]}] top-level cells by their neighbours, [llength $glue] in the reserve"

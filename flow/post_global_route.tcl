@@ -1,27 +1,57 @@
-# second setup repair on the rerouted nets
-# The stage's setup repair judges each change on the parasitics of the global routes as they were when it
-# began. In placement trial p10 its last iteration read -8.0 ps, and the same repair's closing report, with
-# the changed nets routed again, read -26.4 ps at 23 endpoints in lane 1's partial products, so the stage
-# ended at -27.3 ps. A second pass starts from the rerouted parasitics; hold is then mended again without
-# margin, as in the first pass.
+# port registers on early leaves, on the global routes
+source $::env(PROJECT_DIR)/flow/report_clock.tcl
+source $::env(PROJECT_DIR)/flow/delay_early_port_registers.tcl
 estimate_parasitics -global_routing
-set ::grt_setup_first [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$::grt_setup_first < 0.0} {
-  repair_timing_helper -setup
+report_clock_tree $::env(REPORTS_DIR)/5_clock_tree_global_route.rpt
+# The later clock at these registers shortens the hold of the paths into them, which is mended at once.
+if {[delay_early_port_registers clk 15.0] > 0} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_setup.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_port_clock.rpt
   estimate_parasitics -global_routing
-  set ::grt_setup_second [sta::time_sta_ui [sta::worst_slack_cmd max]]
   repair_timing_helper -hold
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_hold.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_port_clock_hold.rpt
   estimate_parasitics -global_routing
-  utl::info FLW 962 [format "second setup repair: setup %.1f ps before, %.1f ps after, %.1f ps after its hold repair" \
-    $::grt_setup_first $::grt_setup_second [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-} else {
-  utl::info FLW 962 [format "second setup repair skipped: setup %.1f ps" $::grt_setup_first]
+}
+report_clock_tree $::env(REPORTS_DIR)/5_clock_tree_port_delays.rpt
+
+# further setup repairs on the rerouted nets
+# The stage's setup repair judges each change on the parasitics of the global routes as they were when it
+# began. In placement trial p10 its last iteration read -8.0 ps, and the same repair's closing report, with
+# the changed nets routed again, read -26.4 ps at 23 endpoints in lane 1's partial products, so the stage
+# ended at -27.3 ps. A further pass starts from the rerouted parasitics; hold is then mended again without
+# margin, as in the first pass. In run release-4 one such pass took the stage from -27.3 to -7.6 ps and
+# sign-off read -6.3 ps on the one path left, so passes now repeat, up to three, while setup is under 5 ps
+# and the last pass gained at least 1 ps.
+estimate_parasitics -global_routing
+set ::grt_setup_first [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_before $::grt_setup_first
+set pass 0
+while {$setup_before < 5.0 && $pass < 3} {
+  incr pass
+  repair_timing_helper -setup
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_pass_$pass.rpt
+  estimate_parasitics -global_routing
+  set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  repair_timing_helper -hold
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_pass_$pass.rpt
+  estimate_parasitics -global_routing
+  set setup_hold [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  utl::info FLW 962 [format "setup repair pass %d on the rerouted nets: setup %.1f ps before, %.1f ps after, %.1f ps after its hold repair" \
+    $pass $setup_before $setup_after $setup_hold]
+  if {$setup_hold < $setup_before + 1.0} {
+    break
+  }
+  set setup_before $setup_hold
+}
+if {$pass == 0} {
+  utl::info FLW 962 [format "setup repair on the rerouted nets skipped: setup %.1f ps" $::grt_setup_first]
 }
 
 # design rules again after the timing repair
@@ -64,6 +94,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_design_rules.rpt
 estimate_parasitics -global_routing
+
+source $::env(PROJECT_DIR)/flow/input_hold_pads.tcl
+utl::info FLW 975 "[pad_input_hold 10.0 60.0] buffers ahead of input paths' endpoints for hold"
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

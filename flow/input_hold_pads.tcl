@@ -1,0 +1,78 @@
+# hold margin on the input ports' paths
+# The global-route stage mends hold without margin (flow/pre_global_route.tcl), and the ECO stage keeps
+# the margin on the routed database by slower flavors of the cells on each path. An input port's path is
+# the port buffer and the stage's hold buffers, already in their slowest flavor, so the ECO stage had no
+# cell to swap on it: in run release-4, 15 paths from ch_tdata to the stream input's beat registers read
+# +0.1 ps here and -4.2 ps at FF in sign-off. Each endpoint of an input port's path below the target at
+# FF here gets a buffer in front of it, where its setup slack at SS leaves room, over up to three rounds.
+# The reset inputs (timed only by their maximum delay), the scan enable and the test mode are left out.
+
+proc input_hold_endpoints {inputs target} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -from $inputs -scenes fast -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $target -format end -digits 2
+  set report [sta::redirect_string_end]
+  set endpoints {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)(?:\s+\(\w+\))?\s+[-\d.]+\s+[-\d.]+\s+(-?[\d.]+)\s*\((MET|VIOLATED)\)$} $line -> endpoint slack]} {
+      lappend endpoints [list $endpoint $slack]
+    }
+  }
+  return $endpoints
+}
+
+proc pad_input_hold {target setup_room} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_en|test_mode|rst_n|presetn)$} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  if {[llength $inputs] == 0} {
+    utl::error FLW 971 "no data inputs found for the input hold step"
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set total 0
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    set endpoints [input_hold_endpoints $inputs $target]
+    set worst [expr {[llength $endpoints] > 0 ? [lindex $endpoints 0 1] : "none"}]
+    set padded 0
+    set skipped 0
+    foreach entry $endpoints {
+      lassign $entry name slack
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        if {[get_ports -quiet $name] eq ""} {
+          utl::error FLW 974 "endpoint $name of an input hold path not found"
+        }
+        # an output port: a feedthrough's path ends outside the block, and the stage's hold repair serves it
+        incr skipped
+        continue
+      }
+      if {[get_property $pin slack_max] < $setup_room} {
+        incr skipped
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 972 "endpoint $name of an input hold path not found in the database"
+      }
+      lassign [$iterm getAvgXY] found x y
+      incr total
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name input_hold_pad_$total -net_name input_hold_pad_net_$total
+      incr padded
+    }
+    utl::info FLW 973 "input hold round $round: [llength $endpoints] endpoints of input paths under $target ps at FF (worst $worst ps), $padded padded, $skipped without setup room or at an output"
+    if {$padded == 0} {
+      break
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_input_hold_$round.rpt
+  }
+  estimate_parasitics -global_routing
+  return $total
+}
