@@ -12,6 +12,10 @@ proc delay_early_port_registers {clock tolerance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set stage_delay 20.0
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    utl::error FLW 979 "no BUFx4_ASAP7_75t_L"
+  }
   lassign [arrival_statistics [clock_sinks $clock] arrival_max_rise] low mean high
   set groups [dict create]
   foreach pin [port_register_pins $clock] {
@@ -43,15 +47,25 @@ proc delay_early_port_registers {clock tolerance} {
       set x [expr {$x + $pin_x}]
       set y [expr {$y + $pin_y}]
     }
-    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    # made in the database, as the tree stage's delay buffers are: insert_buffer stopped (SIGFPE in the
+    # detailed placer's legalCellPos) in a session where no detailed placement had run yet
+    set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+    set feed [[lindex $iterms 0] getNet]
     for {set stage 1} {$stage <= $stages} {incr stage} {
       incr buffers
-      set args [list -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
-        -buffer_name port_clock_delay_$buffers -net_name port_clock_delay_net_$buffers]
-      if {[llength $pins] > 1} {
-        lappend args -net [get_nets -of_objects [lindex $pins 0]]
-      }
-      insert_buffer {*}$args
+      set buffer [odb::dbInst_create $block $master port_clock_delay_$buffers]
+      set net [odb::dbNet_create $block port_clock_delay_net_$buffers]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {round($x / [llength $pins])}] [expr {round($y / [llength $pins])}]
+      $buffer setPlacementStatus PLACED
+      $buffer setSourceType TIMING
+      set feed $net
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $feed
     }
     incr registers [llength $pins]
     utl::info FLW 977 [format "%d port registers on %s, %.1f ps before the mean at SS: %d delay buffers" \

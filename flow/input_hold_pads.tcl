@@ -31,7 +31,11 @@ proc pad_input_hold {target setup_room} {
   if {[llength $inputs] == 0} {
     utl::error FLW 971 "no data inputs found for the input hold step"
   }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  if {$master eq "NULL"} {
+    utl::error FLW 970 "no BUFx2_ASAP7_75t_R"
+  }
   set total 0
   for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -global_routing
@@ -39,6 +43,11 @@ proc pad_input_hold {target setup_room} {
     set worst [expr {[llength $endpoints] > 0 ? [lindex $endpoints 0 1] : "none"}]
     set padded 0
     set skipped 0
+    if {[llength $endpoints] == 0} {
+      utl::info FLW 973 "input hold round $round: no endpoint of an input path under $target ps at FF"
+      break
+    }
+    set chosen {}
     foreach entry $endpoints {
       lassign $entry name slack
       set pin [get_pins -quiet $name]
@@ -58,20 +67,32 @@ proc pad_input_hold {target setup_room} {
       if {$iterm eq "NULL"} {
         utl::error FLW 972 "endpoint $name of an input hold path not found in the database"
       }
+      lappend chosen $iterm
+    }
+    # The buffers are made in the database: insert_buffer stopped (SIGFPE in the detailed placer's
+    # legalCellPos) in a session where no detailed placement had run yet. The router watches the edits,
+    # so that the changed nets are routed again; the slacks above are read before its watch starts.
+    global_route -start_incremental
+    foreach iterm $chosen {
       lassign [$iterm getAvgXY] found x y
       incr total
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name input_hold_pad_$total -net_name input_hold_pad_net_$total
+      set buffer [odb::dbInst_create $block $master input_hold_pad_$total]
+      set net [odb::dbNet_create $block input_hold_pad_net_$total]
+      [$buffer findITerm A] connect [$iterm getNet]
+      $iterm disconnect
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setSourceType TIMING
       incr padded
     }
     utl::info FLW 973 "input hold round $round: [llength $endpoints] endpoints of input paths under $target ps at FF (worst $worst ps), $padded padded, $skipped without setup room or at an output"
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_input_hold_$round.rpt
     if {$padded == 0} {
       break
     }
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_input_hold_$round.rpt
   }
   estimate_parasitics -global_routing
   return $total

@@ -4,8 +4,9 @@ source $::env(PROJECT_DIR)/flow/delay_early_port_registers.tcl
 estimate_parasitics -global_routing
 report_clock_tree $::env(REPORTS_DIR)/5_clock_tree_global_route.rpt
 # The later clock at these registers shortens the hold of the paths into them, which is mended at once.
+# The router watches the edits, so that the changed clock nets are routed again.
+global_route -start_incremental
 if {[delay_early_port_registers clk 15.0] > 0} {
-  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_port_clock.rpt
   estimate_parasitics -global_routing
@@ -14,6 +15,8 @@ if {[delay_early_port_registers clk 15.0] > 0} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_port_clock_hold.rpt
   estimate_parasitics -global_routing
+} else {
+  global_route -end_incremental
 }
 report_clock_tree $::env(REPORTS_DIR)/5_clock_tree_port_delays.rpt
 
