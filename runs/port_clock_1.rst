@@ -35,7 +35,7 @@ the response queue among them, that no leaf within reach arrived nearer the mean
 each group of port registers on one leaf whose earliest arrival lies more than 15 ps before the mean a chain of
 delay buffers of its own (flow/delay_early_port_registers.tcl). In the same trial it put 83 buffers ahead of 451
 port registers on 58 leaves (25 of them with two stages) and the window read -16.1 to +28.7 ps at SS and -13.6 to
-+12.4 ps at FF. The step counts 20 ps a stage; the late side's +28.7 ps shows that a stage gave about 30 ps here,
++12.4 ps at FF. The step counts 20 ps a stage; the late side's +28.7 ps points to about 30 ps a stage here (not measured buffer by buffer),
 so leaves from 30 to 40 ps early, which got two stages, came out late. This is listed: the ECO stage's clock step
 can take back part of it by threshold swaps of those buffers.
 

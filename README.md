@@ -120,12 +120,18 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
   the ECO stage's threshold swaps: on route-3's routed database its hold step took the worst endpoint from -1.9 to
   +1.1 ps in the ECO's own timing, which reads about 4 ps worse than sign-off. A first hold step that read paths
   through the timer's path objects stopped the timer and is replaced.
-- Release-4 misses sign-off on three counts, none yet traced on its database: the early clock of the stream input's
-  port registers at the notch (45.4 ps before the mean at SS), which the ECO stage's clock step does not move and
-  which leaves 15 hold misses at FF from `ch_tdata`; three slew misses in the response queue that neither the
-  global-route stage's drive step nor the ECO stage's flavor swap mends; and one setup path of -6.3 ps from the
-  request unit to the reciprocal unit. Its wire (812,880 um), power (34.9 mW outside the macros) and SLVT share
-  (18.2%) are above the targets of 650,000 um, 31.2 mW and 15.8% (runs/release_4.rst).
+- Release-4 misses sign-off on three counts, traced on a rerun of its stages up to the tree (run pc-1,
+  runs/port_clock_1.rst): the three slew misses are the loads of a constant bit of `result_data` whose tie cell
+  was fenced into the rate region, 260 um away; the port registers of the response queue and the notch arrive up
+  to 42.0 ps before the mean at SS on the global routes (45.4 ps in release-4's extraction), which the tree stage's
+  placement estimate does not show; the 15 hold misses at FF are input paths from `ch_tdata` that had no cell left
+  for the ECO stage to slow; the setup miss (-6.3 ps) is the request's valid, fanned out to about 100 loads, into
+  the reciprocal's start logic across the block. The flow now places tie cells with their loads, delays early port
+  registers and buffers input hold paths under 10 ps at global route, and repeats the setup repair there (commits
+  4250b1e and c75bcbe); these are not yet through a sign-off. The port-register step counts 20 ps a delay stage,
+  and in pc-1 a stage gave about 30 ps, so leaves 30 to 40 ps early came out up to 28.7 ps late on the global routes.
+  Release-4's wire (812,880 um), power (34.9 mW outside the macros) and SLVT share (18.2%) are above the targets of
+  650,000 um, 31.2 mW and 15.8% (runs/release_4.rst).
 - Release 1.1's placement spreads the rate unit over three areas and puts lanes 0 to 2 away from their working
   banks (runs/placed_units.png). The flow on main places each unit in its region of the floorplan, with every
   unit of over 1,000 cells 93.0 to 100% inside it after detailed placement (trial p10 of the present floorplan;
