@@ -1,17 +1,23 @@
 # early port registers, on the global routes
-# The tree stage balances the clock on the placement's wire estimate. In run release-4 it left the port
+# The tree stage balances the clock on the placement's wire estimate. On release-4's stages (run pc-1) it left the port
 # registers of clk from -19.1 to +7.6 ps around the mean arrival at SS (4_clock_tree_leaves.rpt), and the
 # routed and extracted tree put them from -45.4 to +24.0 ps: outside the plan's 30 ps window on the early
 # side, which the ECO stage's clock step (late registers only, by threshold swaps) cannot reach. Here the
 # clock nets have their global routes, and each group of port registers on one leaf net whose earliest arrival
 # at SS lies more than the tolerance before the mean of all sinks gets a chain of buffers of its own ahead
-# of its clock pins, one stage for each 20 ps of the gap at the group's mean (at least one). The late side is left to the ECO stage.
+# of its clock pins, one stage for each 30 ps of the gap at the group's mean (at least one). At 20 ps a stage, the
+# figure first used, the late side came to +28.7 ps (run pc-1) and +30.9 ps (run pc-2) on the global routes.
+# The buffers are placed by insert_buffer, which keeps the parasitics' state: buffers made in the database
+# left the global routes' parasitics inconsistent, and the hold repair that follows stopped (EST-0104, run
+# release-5). insert_buffer needs the detailed placer set up by an earlier detailed_placement in the session,
+# as the global-route stage's own repairs do before this hook (without one it stopped with SIGFPE, run pc-1).
+# The late side is left to the ECO stage.
 # Needs report_clock.tcl and propagated clocks.
 
 proc delay_early_port_registers {clock tolerance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set stage_delay 20.0
+  set stage_delay 30.0
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   if {$master eq "NULL"} {
     utl::error FLW 979 "no BUFx4_ASAP7_75t_L"
@@ -47,25 +53,15 @@ proc delay_early_port_registers {clock tolerance} {
       set x [expr {$x + $pin_x}]
       set y [expr {$y + $pin_y}]
     }
-    # made in the database, as the tree stage's delay buffers are: insert_buffer stopped (SIGFPE in the
-    # detailed placer's legalCellPos) in a session where no detailed placement had run yet
-    set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
-    set feed [[lindex $iterms 0] getNet]
+    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
     for {set stage 1} {$stage <= $stages} {incr stage} {
       incr buffers
-      set buffer [odb::dbInst_create $block $master port_clock_delay_$buffers]
-      set net [odb::dbNet_create $block port_clock_delay_net_$buffers]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation [expr {round($x / [llength $pins])}] [expr {round($y / [llength $pins])}]
-      $buffer setPlacementStatus PLACED
-      $buffer setSourceType TIMING
-      set feed $net
-    }
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $feed
+      set args [list -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
+        -buffer_name port_clock_delay_$buffers -net_name port_clock_delay_net_$buffers]
+      if {[llength $pins] > 1} {
+        lappend args -net [get_nets -of_objects [lindex $pins 0]]
+      }
+      insert_buffer {*}$args
     }
     incr registers [llength $pins]
     utl::info FLW 977 [format "%d port registers on %s, %.1f ps before the mean at SS: %d delay buffers" \

@@ -67,24 +67,21 @@ proc pad_input_hold {target setup_room} {
       if {$iterm eq "NULL"} {
         utl::error FLW 972 "endpoint $name of an input hold path not found in the database"
       }
-      lappend chosen $iterm
+      lappend chosen [list $pin $iterm]
     }
-    # The buffers are made in the database: insert_buffer stopped (SIGFPE in the detailed placer's
-    # legalCellPos) in a session where no detailed placement had run yet. The router watches the edits,
-    # so that the changed nets are routed again; the slacks above are read before its watch starts.
+    # insert_buffer keeps the parasitics' state (buffers made in the database did not: EST-0104 in run
+    # release-5) and needs an earlier detailed_placement in the session, which the stage's repairs have run.
+    # The router watches the edits, so that the changed nets are routed again; the slacks above are read
+    # before its watch starts.
     global_route -start_incremental
-    foreach iterm $chosen {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach entry $chosen {
+      lassign $entry pin iterm
       lassign [$iterm getAvgXY] found x y
       incr total
-      set buffer [odb::dbInst_create $block $master input_hold_pad_$total]
-      set net [odb::dbNet_create $block input_hold_pad_net_$total]
-      [$buffer findITerm A] connect [$iterm getNet]
-      $iterm disconnect
-      [$buffer findITerm Y] connect $net
-      $iterm connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      $buffer setSourceType TIMING
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name input_hold_pad_$total -net_name input_hold_pad_net_$total
       incr padded
     }
     utl::info FLW 973 "input hold round $round: [llength $endpoints] endpoints of input paths under $target ps at FF (worst $worst ps), $padded padded, $skipped without setup room or at an output"

@@ -63,3 +63,22 @@ buffers) and five gates of the reciprocal's start logic; its capture register is
 Release-4's global-route stage read -7.6 ps after its second setup repair, and sign-off -6.3 ps. The stage's setup
 repair on the rerouted nets now repeats, up to three passes, while setup is under 5 ps and each pass gains at least
 1 ps (flow/post_global_route.tcl, FLW-0962). The path itself was not changed.
+
+Release-5, stopped at global route, and trial pc-2
+--------------------------------------------------
+
+Run release-5, ``make signoff`` from a clean checkout of c75bcbe with an empty build folder (started 20:14:38),
+stopped in its global-route stage after 1 hour 12 minutes (make status 2): the port-register step had put 38
+buffers, made in the database, ahead of 258 port registers (window -36.2 to +9.6 ps at SS before it), and the hold
+repair that follows stopped with EST-0104 (inconsistent parasitics state). Its tree stage had read the port window
+at -22.2 to +23.0 ps at SS (insertion 378.4 ps, skew 70.3 ps) with 814 hold buffers, in 29.8 minutes; this
+machine runs the flow at about half the speed of release-4's (placement 17.9 against 9.4 minutes of global
+placement, partly with trials beside it).
+
+On release-5's tree-stage database, trial pc-2 (``flow/trial_port_clock.tcl`` with a ``detailed_placement`` after the
+global route, and a hold repair after the port-register step, as the stage has) repeated the stop with the buffers
+made in the database (form A), and ran through with ``insert_buffer`` (form B): 43 buffers ahead of 272 registers at
+20 ps a stage took the window to -15.2 to +30.9 ps, and at 30 ps a stage 29 buffers to -15.0 to +24.3 ps at SS and
+-13.4 to +14.6 ps at FF (PASS on the global routes), after which the hold repair inserted 39 buffers and the input
+hold step buffered 4 endpoints (worst +8.91 ps) and none in its second round. The flow now uses form B at 30 ps a
+stage (commit after c75bcbe). It has not been through a release run.

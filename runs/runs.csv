@@ -35,3 +35,5 @@ release-3 trial,release-3's global-routed database with the banks and the upper 
 p10,floorplan to global route of 6e26f04 (Gram store origin up to the x grid) from release-3's netlist: reciprocal unit 93.0% inside its region after placement and 92.6% after global routing; figures of the global-route stage,,,,-0.0273,,-0.0006,0,,,63.2,4.3,release_3.rst
 release-4,make signoff from a clean checkout of 2558a1e; SIGNOFF FAIL (setup -6.3 ps at SS on 1 endpoint; hold -4.2 ps at FF on 15 stream input paths; 3 slew misses in the response queue),126516,17613,,-0.0063,-0.0063,-0.0042,0,0,18.2,170.0,42.8,release_4.rst
 pc-1,trial on the tree-stage database of a rerun of fd508b3 (release-4's stages): port window on the global routes -42.0 to +9.4 ps at SS; the port-register step put 83 delay buffers ahead of 451 port registers (-16.1 to +28.7 ps); the input hold step buffered 7 endpoints,,,,,,,,,,,,port_clock_1.rst
+release-5,make signoff from a clean checkout of c75bcbe; stopped in the global-route stage (EST-0104 in the hold repair after the port-register step; buffers made in the database),,,,,,,,,,72.0,,port_clock_1.rst
+pc-2,trial on release-5's tree-stage database: the port-register step by insert_buffer at 30 ps a stage put 29 buffers ahead of 272 port registers; window -15.0 to +24.3 ps at SS on the global routes; 39 hold buffers; 4 input hold endpoints buffered,,,,,,,,,,,,port_clock_1.rst

@@ -127,9 +127,11 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
   placement estimate does not show; the 15 hold misses at FF are input paths from `ch_tdata` that had no cell left
   for the ECO stage to slow; the setup miss (-6.3 ps) is the request's valid, fanned out to about 100 loads, into
   the reciprocal's start logic across the block. The flow now places tie cells with their loads, delays early port
-  registers and buffers input hold paths under 10 ps at global route, and repeats the setup repair there (commits
-  4250b1e and c75bcbe); these are not yet through a sign-off. The port-register step counts 20 ps a delay stage,
-  and in pc-1 a stage gave about 30 ps, so leaves 30 to 40 ps early came out up to 28.7 ps late on the global routes.
+  registers and buffers input hold paths under 10 ps at global route, and repeats the setup repair there. These
+  steps are not yet through a sign-off: release-5 (c75bcbe) stopped in its global-route stage, where buffers made
+  in the database left the parasitics inconsistent for the hold repair (EST-0104); the steps now place their
+  buffers by `insert_buffer` at 30 ps a delay stage, which ran through on release-5's tree database (trial pc-2:
+  port window -15.0 to +24.3 ps at SS on the global routes; runs/port_clock_1.rst).
   Release-4's wire (812,880 um), power (34.9 mW outside the macros) and SLVT share (18.2%) are above the targets of
   650,000 um, 31.2 mW and 15.8% (runs/release_4.rst).
 - Release 1.1's placement spreads the rate unit over three areas and puts lanes 0 to 2 away from their working
