@@ -1,8 +1,10 @@
 """Draw a placed database with its standard cells coloured by unit.
 
 usage: openroad -python -no_splash -exit scripts/unit_picture.py ODB PNG [WIDTH]
-The unit of a cell is the first component of its instance name, split at '/' or '.', and cells at the top
-level (hold and repair buffers, for the most part) are drawn grey.
+The unit of a cell is the first component of its instance name, split at '/' or '.'. Cells at the top
+level (hold and repair buffers, for the most part) and the cells of units of fewer than SMALL cells are drawn
+grey: the clock tree's buffers take the name of the gated net that they drive ("clkbuf_leaf_68_g_lane[0].lane...")
+and would otherwise each count as a unit of one cell.
 """
 import os
 import re
@@ -20,6 +22,7 @@ PALETTE = (
     0xffbb78, 0x98df8a, 0xff9896, 0xc5b0d5, 0xc49c94, 0xf7b6d2, 0xdbdb8d, 0x9edae5, 0x393b79, 0x637939,
 )
 TOP_COLOUR = 0xb4b4b4
+SMALL = 50
 
 
 def unit_of(name):
@@ -46,6 +49,8 @@ for instance in block.getInsts():
         cells.setdefault(unit_of(instance.getName()), []).append(rectangle)
 if not cells or not macros:
     sys.exit(f"no standard cells or no macros in {database_file}")
+for unit in [unit for unit in cells if unit != "top" and len(cells[unit]) < SMALL]:
+    cells.setdefault("top", []).extend(cells.pop(unit))
 
 drawing = db.Layout()
 drawing.dbu = 1.0 / block.getDefUnits()
@@ -88,7 +93,7 @@ for row, unit in enumerate(["top"] + units):
     top = die.top - (row + 1) * line_height
     layer = drawing.layer(row + 1, 0)
     canvas.shapes(layer).insert(db.Box(notch_left, top, notch_left + swatch, top + swatch))
-    label = f"{unit} ({len(cells[unit])})" if unit != "top" else f"top level ({len(cells['top'])})"
+    label = f"{unit} ({len(cells[unit])})" if unit != "top" else f"top level and units under {SMALL} cells ({len(cells['top'])})"
     text = db.Text(label, db.Trans(notch_left + swatch * 3 // 2, top + swatch // 2))
     text.valign = db.VAlign.VAlignCenter
     canvas.shapes(text_layer).insert(text)
