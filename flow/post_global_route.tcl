@@ -57,10 +57,18 @@ if {$pass == 0} {
   utl::info FLW 962 [format "setup repair on the rerouted nets skipped: setup %.1f ps" $::grt_setup_first]
 }
 
+# input paths' endpoints under 10 ps of hold at FF, buffered
+# This step inserts cells with insert_buffer, whose parasitics guard stops the stage (EST-0104) once a cell
+# has been swapped in the database outside the router's incremental watch, as the slew step below does:
+# in run release-6 the stage stopped so when this step came after it. It therefore runs first.
+source $::env(PROJECT_DIR)/flow/input_hold_pads.tcl
+utl::info FLW 975 "[pad_input_hold 10.0 60.0] buffers ahead of input paths' endpoints for hold"
+
 # design rules again after the timing repair
 # The setup repair swaps thresholds and sizes after repair_design has run, and left 120 pins in the
 # reciprocal unit above the 320 ps slew limit of the Liberty (runs/route_1.rst). repair_design passes
-# these nets, so the driver of each net with a slew miss is given the next drive of its cell.
+# these nets, so the driver of each net with a slew miss is given the next drive of its cell. The swaps are
+# made in the database, so no step that inserts cells may follow them in this session.
 estimate_parasitics -global_routing
 set db [ord::get_db]
 sta::redirect_string_begin
@@ -97,9 +105,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_design_rules.rpt
 estimate_parasitics -global_routing
-
-source $::env(PROJECT_DIR)/flow/input_hold_pads.tcl
-utl::info FLW 975 "[pad_input_hold 10.0 60.0] buffers ahead of input paths' endpoints for hold"
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max -digits 1
