@@ -126,3 +126,12 @@ flow at twelve threads in place of six gave global placement in 1:31.7 against 1
 ``-j 12`` took 124 s against 133 s without it. Neither is kept. On this machine the run is inside the aim of 20
 minutes with no further change. The CI service times its own machine, which took 1,299 s (21.7 minutes) for the
 landing of release-1's records; ci-3 says nothing of that machine.
+
+The CI service's time for the landing of commit 59b0110
+--------------------------------------------------------
+
+The CI service ran ``.ci/run`` for the landing of commit 59b0110 and passed it in 1,564 s (26.1 minutes), as the
+service reports it. That is over the aim of 20 minutes. The stage times of that run were not available to this
+record, so its split between synthesis, placement and the sign-off checks is not known. CI's synthesis is the
+release flow's, which took 11.4 minutes in release run release-6 (runs/release_6.rst) on the machine of that
+run, against 5.8 in release-2.

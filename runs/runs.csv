@@ -37,3 +37,4 @@ release-4,make signoff from a clean checkout of 2558a1e; SIGNOFF FAIL (setup -6.
 pc-1,trial on the tree-stage database of a rerun of fd508b3 (release-4's stages): port window on the global routes -42.0 to +9.4 ps at SS; the port-register step put 83 delay buffers ahead of 451 port registers (-16.1 to +28.7 ps); the input hold step buffered 7 endpoints,,,,,,,,,,,,port_clock_1.rst
 release-5,make signoff from a clean checkout of c75bcbe; stopped in the global-route stage (EST-0104 in the hold repair after the port-register step; buffers made in the database),,,,,,,,,,72.0,,port_clock_1.rst
 pc-2,trial on release-5's tree-stage database: the port-register step by insert_buffer at 30 ps a stage put 29 buffers ahead of 272 port registers; window -15.0 to +24.3 ps at SS on the global routes; 39 hold buffers; 4 input hold endpoints buffered,,,,,,,,,,,,port_clock_1.rst
+release-6a,make signoff from a clean checkout of 59b0110; stopped in the global-route stage (EST-0104 in the input hold step after the slew step's swaps in the database); port window on the global routes -12.6 to +15.2 ps at SS after 28 delay buffers; setup -5.3 ps after two passes,,,,,,,,,,197,4.3,release_6.rst

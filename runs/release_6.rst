@@ -1,0 +1,61 @@
+Run release-6: ``make signoff`` of 59b0110, stopped at global route, and continued from b4d264f
+===============================================================================================
+
+A release run for release 1.2, on the machine of runs pc-1, pc-2 and release-5 (15 cores at 2.0 GHz, 47 GB).
+``make signoff`` ran from a clean checkout of commit 59b0110 with an empty build folder, at the pinned thread
+counts of the Makefile, started at 00:14:32, with nothing else of this project running except a 7 s drawing of
+release-5's tree database by ``scripts/unit_picture.py`` during synthesis.
+
+Attempt 1: 59b0110, stopped in the global-route stage
+----------------------------------------------------
+
+The run ended with make status 2 at 03:31, after 3 hours 17 minutes, in its global-route stage (76.8 minutes).
+The stages, from their logs (``scripts/stage_times``)::
+
+   step                              minutes  peak GB
+   base/1_2_yosys                       10.7      0.7     (synthesis in all 11.4)
+   base/2_1_floorplan                    5.7      1.3     (floorplan in all 7.3)
+   base/3_3_place_gp                    23.7      2.5
+   base/3_4_place_resized                9.4      1.6
+   base/3_5_place_dp                    13.1      1.9     (placement in all 47.1)
+   base/4_1_cts                         31.5      2.6
+   base/5_1_grt (stopped)               76.8      4.3
+
+The tree stage repeated release-5's figures exactly (59b0110 differs from c75bcbe only in the global-route stage's
+scripts, a trial script and records): ``4_clock_tree_balanced.rpt`` reads::
+
+   clock  corner  sinks   min_ps  mean_ps   max_ps  skew_ps  ports  port_lo  port_hi   window status
+   clk    slow    12856    347.6    378.4    417.9     70.3    704    -22.2     23.0     30.0   PASS
+   clk    fast    12856    185.4    203.2    223.3     37.8    704    -11.0     13.9     30.0   PASS
+
+and its hold repair inserted 814 buffers (release-4 1,199, release-2 2,014). Detailed placement ended at
+-135.1 ps of setup on the placement's estimate, before the tree.
+
+The global-route stage, from ``5_1_grt.log``:
+
+- global routing: 1,040,972 um of global routes, overflow removed in the extra iterations;
+- design repair: 1,348 buffers in 688 nets and 648 cells resized (1,026 slew and 4 capacitance misses found);
+- setup repair: 442 buffers, 965 cells resized (674 of them to a faster flavor), 29 cloned, its last iteration at
+  -5.8 ps on ``response/g_queue[0].behind[34]``; its hold repair 28 buffers;
+- the port-register step (FLW-0977, FLW-0978): 28 delay buffers ahead of 258 early port registers of ``clk``. The
+  port window at SS on the global routes went from -36.2 / +9.6 ps (``5_clock_tree_global_route.rpt``, FAIL) to
+  -12.6 / +15.2 ps (``5_clock_tree_port_delays.rpt``, PASS), and at FF from -21.7 / +8.1 to -10.9 / +7.8 ps. The
+  hold repair after it inserted 23 buffers. Insertion of ``clk`` at SS on the global routes is 393.6 ps, skew 90.6 ps;
+- the setup passes on the rerouted nets (FLW-0962): -16.3 ps before the first (the delay buffers and hold buffers of
+  the step before cost 10.5 ps), -6.1 ps after it (29 buffers), -5.3 ps after the second (6 buffers), which gained
+  under 1 ps and ended the loop;
+- the slew step (FLW-0961): 8 drivers, 7 given the next drive, swapped in the database;
+- the input hold step then stopped the stage: its ``insert_buffer`` found the parasitics of the swapped cells'
+  nets still marked invalid and ended with EST-0104 (inconsistent parasitics state). In trial pc-2 the same step
+  had run after a hold repair and not after the slew step.
+
+Commit b4d264f runs the input hold step ahead of the slew step and changes nothing else.
+
+Attempt 2: b4d264f, from the tree-stage database
+------------------------------------------------
+
+The same checkout was moved to b4d264f, which differs from 59b0110 only in ``flow/post_global_route.tcl`` and in
+``scripts/unit_picture.py`` (a drawing script that no stage reads), and ``make signoff`` was started again at 03:34:07. The flow's make found
+synthesis, floorplan, placement and the tree stage up to date and began at the global-route stage.
+
+At the time of this commit the run was in its global-route stage.
