@@ -58,4 +58,13 @@ The same checkout was moved to b4d264f, which differs from 59b0110 only in ``flo
 ``scripts/unit_picture.py`` (a drawing script that no stage reads), and ``make signoff`` was started again at 03:34:07. The flow's make found
 synthesis, floorplan, placement and the tree stage up to date and began at the global-route stage.
 
-At the time of this commit the run was in its global-route stage.
+The global-route stage ran through in 84.1 minutes (peak 4.3 GB) and repeated attempt 1's figures up to its
+input hold step, which now ran second to last: 15 endpoints of input paths under 10 ps at FF (worst +2.59 ps), 14
+buffered, one left without setup room or at an output; in its second round that one endpoint (+7.38 ps) and
+nothing else (FLW-0973, FLW-0975). The slew step then gave 8 drivers the next drive (7 swapped), and the stage's
+closing report reads setup -5.3 ps and hold +0.5 ps on the global routes, with one slew miss,
+``param_sync.set_lambda[21]`` at 331.9 ps against 320 ps. Buffers of the stage's repairs: 1,348 of the design
+repair, 442 + 29 + 6 of the setup repairs, 28 + 23 hold buffers of its hold repairs, 28 delay buffers of the
+port-register step and 14 of the input hold step, 1,918 in all. Detailed routing began at 04:59.
+
+At the time of this commit the run was in its detailed routing.

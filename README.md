@@ -85,10 +85,10 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
   of review R19, no case raises OVF, which remains a guard on the rounding of W and Z.
 - Review finding R18 (one exponent for D^-1 and Z costs strong users precision when a weak user sets it) stays
   open, because the requirements fix one exponent per matrix.
-- `make ci` took 13.4 minutes on the present machine (run ci-3, `.ci/run` from a fresh checkout with an empty HOME),
-  inside the aim of 20, but 22.5 minutes on the earlier machine (ci-2) and 21.7 minutes on the CI service for the
-  landing of release-1's records (runs/ci_time.rst). Synthesis, which is the release flow's and single-threaded,
-  is half of it.
+- `make ci` misses the aim of 20 minutes on the CI service: it took 26.1 minutes there for the landing of commit
+  59b0110 and 21.7 minutes for the landing of release-1's records. It took 13.4 minutes on an earlier machine (run
+  ci-3, `.ci/run` from a fresh checkout with an empty HOME) and 22.5 on the one before (ci-2); runs/ci_time.rst.
+  Synthesis, which is the release flow's and single-threaded, is about half of it (11.4 minutes in release-6).
 - `make signoff` fits the six-hour session on the present machine (3 hours 11 minutes in release-2) but took
   6 hours 8.5 minutes on the earlier one (release-1, with trial runs beside its tree and global-route stages),
   and has not been repeated there. Detailed routing is a third of it (64 minutes at twelve threads).
