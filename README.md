@@ -28,7 +28,10 @@ registers, and three pins of the response queue at 0.374 ns against the 0.32 ns 
 the clock report's port window (-45.4 to +24.0 ps around the mean at SS, against 30 ps) and passed the rest, the
 region share among them (92.6 to 99.9% of each unit of over 1,000 cells inside its region on the final database).
 `signoff run --release` and `make handoff` were not run on it. The earlier release run `release-3` (723cc0c)
-stopped in detailed routing (runs/release_3.rst). The signed-off release is still release 1.1.
+stopped in detailed routing (runs/release_3.rst). The later release run `release-6` (59b0110, continued from
+b4d264f after its global-route stage stopped) met the port window on the global routes (-12.6 to +15.2 ps at SS)
+and reached detailed routing with setup at -5.3 ps on the global routes; it had not ended when this was written
+(runs/release_6.rst). The signed-off release is still release 1.1.
 
 **Release 1.1 is commit 5005662**, which records run `release-2`: one `make signoff` from a clean checkout with an
 empty build folder at the pinned thread counts (runs/release_2.rst). Its stages ran from commit 08a5b20 up to the
@@ -89,9 +92,11 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
   59b0110 and 21.7 minutes for the landing of release-1's records. It took 13.4 minutes on an earlier machine (run
   ci-3, `.ci/run` from a fresh checkout with an empty HOME) and 22.5 on the one before (ci-2); runs/ci_time.rst.
   Synthesis, which is the release flow's and single-threaded, is about half of it (11.4 minutes in release-6).
-- `make signoff` fits the six-hour session on the present machine (3 hours 11 minutes in release-2) but took
-  6 hours 8.5 minutes on the earlier one (release-1, with trial runs beside its tree and global-route stages),
-  and has not been repeated there. Detailed routing is a third of it (64 minutes at twelve threads).
+- `make signoff` took 3 hours 11 minutes in release-2 and 2 hours 50 minutes in release-4, on the machine of
+  that time, and 6 hours 8.5 minutes on the one before (release-1). On the present machine the stages up to
+  global route alone took 3 hours 1 minute in release-6 (synthesis 11.4, placement 47.1, tree 31.5, global
+  route 84.1 minutes) and the first iteration of detailed routing about 45 minutes, so a release run there does
+  not fit the six-hour session with room for its records.
 - The kit's ICG Liberty drops the rising CLK to GCLK arc in OpenSTA while the test enable is 1, so in `shift` the
   registers behind the clock gates are untimed wherever the stock SEQ libraries are read. The hand-off now reads
   corrected copies and matches the sign-off (+26.0 and +4.0 ps of hold at SS and FF on release-2's database), but
