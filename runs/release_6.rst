@@ -67,4 +67,10 @@ closing report reads setup -5.3 ps and hold +0.5 ps on the global routes, with o
 repair, 442 + 29 + 6 of the setup repairs, 28 + 23 hold buffers of its hold repairs, 28 delay buffers of the
 port-register step and 14 of the input hold step, 1,918 in all. Detailed routing began at 04:59.
 
-At the time of this commit the run was in its detailed routing.
+Detailed routing (ten threads) took 11.8 minutes for pin access and 34.3 minutes for its first iteration
+(5 h 20 min of processor time), which left 38,490 violations (10,137 end-of-line keep-out and 6,338 rechecks on M2,
+4,035 spacing misses on M3, 2,293 shorts on M2) and 828,909 um of wire, at a peak of 38.4 GB. Its second
+iteration had reached 70% (21,368 violations) after 37 minutes at 06:28, when the run was stopped: with about
+1 hour 45 minutes left in the session, neither the rest of detailed routing nor the final report, the ECO stage
+and the sign-off after it could end in time. No routed database was written. The global-route database
+``5_1_grt.odb`` of the run stays in the run's build folder.
