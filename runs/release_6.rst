@@ -1,5 +1,5 @@
-Run release-6: ``make signoff`` of 59b0110, stopped at global route, and continued from b4d264f
-===============================================================================================
+Run release-6: ``make signoff`` of 59b0110, stopped at global route, continued from b4d264f, stopped in routing
+==============================================================================================================
 
 A release run for release 1.2, on the machine of runs pc-1, pc-2 and release-5 (15 cores at 2.0 GHz, 47 GB).
 ``make signoff`` ran from a clean checkout of commit 59b0110 with an empty build folder, at the pinned thread
@@ -74,3 +74,18 @@ iteration had reached 70% (21,368 violations) after 37 minutes at 06:28, when th
 1 hour 45 minutes left in the session, neither the rest of detailed routing nor the final report, the ECO stage
 and the sign-off after it could end in time. No routed database was written. The global-route database
 ``5_1_grt.odb`` of the run stays in the run's build folder.
+
+Trial sp-1: the paths of the global-route database, read again
+--------------------------------------------------------------
+
+After the stop, ``flow/trial_setup_paths.tcl`` loaded release-6's ``5_1_grt.odb``, routed it globally once more
+with the stage's layer adjustments (``flow/pre_global_route.tcl``) and reported the worst setup paths at SS. A first
+form, which read the stage's ``route.guide`` in place of routing, left routes missing on many nets (EST-0026) and read
++25.3 ps of setup, and is not used. The second form read -81.1 ps of setup and -4.6 ps of hold, against the stage's
+closing -5.3 and +0.5 ps. Its worst paths are not those of the stage: lane 2's rounding (``window_acc_i[39]`` to
+``out_round[13]``, -81.1 ps, whose last net of one load carries 16.4 fF and a 262 ps slew), lane 0's ``out_valid``
+into the Gram store's macro (-41.4 ps), the reset synchronizer ``clk_reset.stage3`` to ``param_sync.set_lambda``
+(-34.3 ps) and the input ``rsp_ready`` (-22.3 ps). Its log holds none of the router's messages, so whether it routed
+as the stage does was not established, and no change was made from it. What it does show is that the timing of this
+placement depends on how the router takes single nets: a fresh global route of the same cells gives a worst path
+76 ps away from the stage's incremental routes, where release-4's global-route stage and sign-off were 1.3 ps apart.

@@ -38,3 +38,5 @@ pc-1,trial on the tree-stage database of a rerun of fd508b3 (release-4's stages)
 release-5,make signoff from a clean checkout of c75bcbe; stopped in the global-route stage (EST-0104 in the hold repair after the port-register step; buffers made in the database),,,,,,,,,,72.0,,port_clock_1.rst
 pc-2,trial on release-5's tree-stage database: the port-register step by insert_buffer at 30 ps a stage put 29 buffers ahead of 272 port registers; window -15.0 to +24.3 ps at SS on the global routes; 39 hold buffers; 4 input hold endpoints buffered,,,,,,,,,,,,port_clock_1.rst
 release-6a,make signoff from a clean checkout of 59b0110; stopped in the global-route stage (EST-0104 in the input hold step after the slew step's swaps in the database); port window on the global routes -12.6 to +15.2 ps at SS after 28 delay buffers; setup -5.3 ps after two passes,,,,,,,,,,197,4.3,release_6.rst
+release-6b,continuation of release-6 from b4d264f at the global-route stage; stage ran through (setup -5.3 ps and hold +0.5 ps on the global routes; port window -12.6 to +15.2 ps at SS; 1 slew miss); stopped in the second iteration of detailed routing (38490 violations after the first) because it could not end in the session,,,,-0.0053,,0.0005,0,,,174,38.4,release_6.rst
+sp-1,trial on release-6's global-route database: a fresh global route read -81.1 ps of setup (stage -5.3 ps); whether it routed as the stage does was not established,,,,-0.0811,,-0.0046,,,,13,,release_6.rst

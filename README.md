@@ -30,8 +30,9 @@ region share among them (92.6 to 99.9% of each unit of over 1,000 cells inside i
 `signoff run --release` and `make handoff` were not run on it. The earlier release run `release-3` (723cc0c)
 stopped in detailed routing (runs/release_3.rst). The later release run `release-6` (59b0110, continued from
 b4d264f after its global-route stage stopped) met the port window on the global routes (-12.6 to +15.2 ps at SS)
-and reached detailed routing with setup at -5.3 ps on the global routes; it had not ended when this was written
-(runs/release_6.rst). The signed-off release is still release 1.1.
+and reached detailed routing with setup at -5.3 ps on the global routes, and was stopped in the second iteration of
+detailed routing, which could not end in the session (runs/release_6.rst). The signed-off release is still release
+1.1.
 
 **Release 1.1 is commit 5005662**, which records run `release-2`: one `make signoff` from a clean checkout with an
 empty build folder at the pinned thread counts (runs/release_2.rst). Its stages ran from commit 08a5b20 up to the
@@ -136,7 +137,11 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
   steps are not yet through a sign-off: release-5 (c75bcbe) stopped in its global-route stage, where buffers made
   in the database left the parasitics inconsistent for the hold repair (EST-0104); the steps now place their
   buffers by `insert_buffer` at 30 ps a delay stage, which ran through on release-5's tree database (trial pc-2:
-  port window -15.0 to +24.3 ps at SS on the global routes; runs/port_clock_1.rst).
+  port window -15.0 to +24.3 ps at SS on the global routes; runs/port_clock_1.rst). In release-6 these steps ran
+  through the global-route stage (from b4d264f, after the input hold step's `insert_buffer` stopped behind the slew
+  step's swaps in 59b0110): port window -12.6 to +15.2 ps at SS, 14 input hold buffers, one slew miss left
+  (`param_sync.set_lambda[21]`, 331.9 ps), and setup -5.3 ps after two further passes, so the setup miss is not
+  closed there. Their routed and signed-off figures are still to come (runs/release_6.rst).
   Release-4's wire (812,880 um), power (34.9 mW outside the macros) and SLVT share (18.2%) are above the targets of
   650,000 um, 31.2 mW and 15.8% (runs/release_4.rst).
 - Release 1.1's placement spreads the rate unit over three areas and puts lanes 0 to 2 away from their working
