@@ -96,7 +96,7 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 - `make signoff` took 3 hours 11 minutes in release-2 and 2 hours 50 minutes in release-4, on the machine of
   that time, and 6 hours 8.5 minutes on the one before (release-1). On the present machine the stages up to
   global route alone took 3 hours 1 minute in release-6 (synthesis 11.4, placement 47.1, tree 31.5, global
-  route 84.1 minutes) and the first iteration of detailed routing about 45 minutes, so a release run there does
+  route 84.1 minutes) and detailed routing's pin access and first iteration 46.1 minutes, so a release run there does
   not fit the six-hour session with room for its records.
 - The kit's ICG Liberty drops the rising CLK to GCLK arc in OpenSTA while the test enable is 1, so in `shift` the
   registers behind the clock gates are untimed wherever the stock SEQ libraries are read. The hand-off now reads
