@@ -1,5 +1,5 @@
-Run release-6: ``make signoff`` of 59b0110, stopped at global route, continued from b4d264f, stopped in routing
-==============================================================================================================
+Run release-6: ``make signoff`` of 59b0110 and b4d264f in one checkout, routed and signed off with two misses
+=============================================================================================================
 
 A release run for release 1.2, on the machine of runs pc-1, pc-2 and release-5 (15 cores at 2.0 GHz, 47 GB).
 ``make signoff`` ran from a clean checkout of commit 59b0110 with an empty build folder, at the pinned thread
@@ -89,3 +89,85 @@ into the Gram store's macro (-41.4 ps), the reset synchronizer ``clk_reset.stage
 as the stage does was not established, and no change was made from it. What it does show is that the timing of this
 placement depends on how the router takes single nets: a fresh global route of the same cells gives a worst path
 76 ps away from the stage's incremental routes, where release-4's global-route stage and sign-off were 1.3 ps apart.
+
+Attempt 3: b4d264f, from the global-route database
+--------------------------------------------------
+
+In the next session the same checkout, still clean at b4d264f with its build folder on the same machine, ran
+``make signoff`` once more at 07:17:06. The flow's make found every stage up to the global-route stage up to date
+and began at detailed routing from the database of attempt 2. Nothing else of this project ran beside it except a
+picture drawn from its final database after sign-off. The run ended with make status 2 after 4 hours 12.4 minutes,
+at a peak of 41,927,864 KB (42.9 GB, in detailed routing). So the database is one flow of commit b4d264f whose
+stages up to the tree were run by 59b0110 in the same checkout. Those stages read none of the files in which the
+two commits differ.
+
+Detailed routing (ten threads) ran 2 hours 26.6 minutes: pin access 12.6, then iterations of 46.5, 47.1, 27.9,
+17.1 and 3.6 minutes and four short ones, with 38,490, 6,250, 4,849, 214, 8, 5, 5 and 0 violations, and
+824,061 um of wire. The first iteration's count equals attempt 2's. The final report took 13.3 minutes.
+
+The ECO stage (``6_eco.log``) read setup -71.6 ps at SS (total -2,690.9 ps) and hold -6.5 ps at FF on the
+routed extraction. The global-route stage's closing report had read -5.3 and +0.5 ps, and trial sp-1's fresh
+global route -81.1 ps, so the stage's own incremental routes had hidden about 66 ps of setup. Its steps: the
+clock step swapped one buffer (port registers 29.5 to 24.3 ps after the mean, FLW-0997), the hold step took 32
+cells to a slower flavor (FLW-0991), the setup repair and slew step together gave 223 swaps in all (FLW-0985), and
+the stage's own timing after them read setup -6.6 ps (total -63.4 ps) and hold +3.3 ps.
+
+Sign-off
+^^^^^^^^
+
+From ``signoff run signoff/kellswater_gre.toml -j 11 --out build/signoff/full --record`` inside ``make signoff``
+(45 minutes)::
+
+   FAIL  electrical   7 of 13 items passed, 932 s
+           fail slew/func/SS: 1 pins over; worst param_sync.set_lambda[21]$_DFFE_PP_/D 0.3603 ns (at most 0.32)
+           (and the same pin at TT, 0.3539 ns, and FF, 0.3508 ns, in both modes)
+   FAIL  slack        35 of 36 items passed, 946 s
+           fail setup/func/SS: -0.007193 ns (at least 0), rsp_ready to response/g_queue[0].behind[34]$_DFFE_PP_/D; 14 of 27296 endpoints miss, by 0.07025 ns in all
+   figures: ... wire_length_um=8.2406e+05 power_mw=90.554 ... setup_slack_ns=-0.007193 hold_slack_ns=0.003323 ...
+   SIGNOFF FAIL kellswater_gre (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold passed in both modes (+3.3 ps at FF), as did DRC, LVS, routing, IR drop, equivalence and the bench on the
+netlist. The setup miss is the scheduler's ``rsp_ready`` into the response queue at the west edge. Its path in
+``timing/func/SS/setup.rpt`` has four gates of logic and 13 repair buffers in a row, all SLVT (363 ps from the
+input buffer to the register), and its register's leaf (``clkbuf_leaf_98_clk_regs``, a BUFx4 in LVT) arrives
+321.8 ps after the clock edge against the reference register's 365.0 ps with the 5% OCV applied to both. The
+slew miss is the same pin that the global-route stage left at 331.9 ps. Its level at FF is close to that at SS,
+so the wire and not the driver's flavor sets it, and the swap-only ECO stage cannot mend it.
+
+Own checks
+^^^^^^^^^^
+
+All passed (``build/signoff/own_checks.log``): the scan shift of all 8 chains on the routed netlist (1,935 bits
+each, 0 mismatches), the four-state reset run, the SLVT share (17.9%, 22,737 of 126,765 standard cells), the
+floorplan check, the exception list at the lane accumulators (empty) and the region share, in which every unit
+of over 1,000 cells has 90.3% (reciprocal unit) to 100% of its cells inside its region. The clock report on the
+extracted design::
+
+   clock  corner  sinks   min_ps  mean_ps   max_ps  skew_ps  ports  port_lo  port_hi   window status
+   clk    slow    12856    321.4    365.0    409.9     88.5    704    -13.5     24.3     30.0   PASS
+   clk    fast    12856    172.0    196.3    227.4     55.4    704    -10.3     12.7     30.0   PASS
+
+The final database coloured by unit is ``runs/release_6_units.png``, drawn by ``scripts/unit_picture.py``.
+``signoff run --release`` and ``make handoff`` were not run, since the sign-off failed.
+
+Against the job's targets
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+======================================  ====================  ====================  ====================
+Target                                  release-2             release-4             release-6
+======================================  ====================  ====================  ====================
+units of >1,000 cells inside region     (no regions)          92.6 to 99.9%         90.3 to 100%, met
+insertion of clk at SS (ps)             363.9                 365.3                 365.0, missed
+port window at SS (ps)                  23.3                  -45.4 to +24.0        -13.5 to +24.3, met
+ECO clock step swaps                    8                     1                     1
+power (mW, workload)                    89.6 (34.7 outside)   89.768 (34.9)         90.554 (35.7), missed
+wire (um; at most 650,000)              718,689               812,880               824,061, missed
+setup at SS (ps)                        +11.4                 -6.3                  -7.2, missed
+hold at FF (ps)                         +4.0                  -4.2                  +3.3, missed
+SLVT share (at most 15.8%)              15.8%                 18.2%                 17.9%, missed
+hold buffers of the tree stage          2,014                 1,199                 814
+buffers of the global-route repair      778                   2,233                 1,918
+======================================  ====================  ====================  ====================
+
+The power outside the macros is the sign-off's 90.554 mW less the 54.9 mW that the limits give the macros.
+The clock's share was not taken from this run.

@@ -28,10 +28,12 @@ registers, and three pins of the response queue at 0.374 ns against the 0.32 ns 
 the clock report's port window (-45.4 to +24.0 ps around the mean at SS, against 30 ps) and passed the rest, the
 region share among them (92.6 to 99.9% of each unit of over 1,000 cells inside its region on the final database).
 `signoff run --release` and `make handoff` were not run on it. The earlier release run `release-3` (723cc0c)
-stopped in detailed routing (runs/release_3.rst). The later release run `release-6` (59b0110, continued from
-b4d264f after its global-route stage stopped) met the port window on the global routes (-12.6 to +15.2 ps at SS)
-and reached detailed routing with setup at -5.3 ps on the global routes, and was stopped in the second iteration of
-detailed routing, which could not end in the session (runs/release_6.rst). The signed-off release is still release
+stopped in detailed routing (runs/release_3.rst). The later release run `release-6` (commit b4d264f, whose stages up to the tree were run by 59b0110 in the same
+checkout, and which was continued across two sessions) routed clean and gave **SIGNOFF FAIL** with 26 checks
+passed and the same two failed (runs/release_6.rst): setup -7.2 ps at SS on 14 endpoints, from the input
+`rsp_ready` into the response queue, and one pin, `param_sync.set_lambda[21]`, at 0.360 ns against the 0.32 ns
+slew limit. Hold passed (+3.3 ps at FF), and every own check passed, the port window among them (-13.5 to +24.3 ps
+at SS). The signed-off release is still release
 1.1.
 
 **Release 1.1 is commit 5005662**, which records run `release-2`: one `make signoff` from a clean checkout with an
@@ -96,8 +98,9 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 - `make signoff` took 3 hours 11 minutes in release-2 and 2 hours 50 minutes in release-4, on the machine of
   that time, and 6 hours 8.5 minutes on the one before (release-1). On the present machine the stages up to
   global route alone took 3 hours 1 minute in release-6 (synthesis 11.4, placement 47.1, tree 31.5, global
-  route 84.1 minutes) and detailed routing's pin access and first iteration 46.1 minutes, so a release run there does
-  not fit the six-hour session with room for its records.
+  route 84.1 minutes), and from detailed routing to the end of sign-off 4 hours 12 minutes (detailed routing
+  2 hours 27 minutes, sign-off 45 minutes), about 7 hours 15 minutes in all. A release run there does not fit one
+  six-hour session, and release-6 was continued across two.
 - The kit's ICG Liberty drops the rising CLK to GCLK arc in OpenSTA while the test enable is 1, so in `shift` the
   registers behind the clock gates are untimed wherever the stock SEQ libraries are read. The hand-off now reads
   corrected copies and matches the sign-off (+26.0 and +4.0 ps of hold at SS and FF on release-2's database), but
@@ -140,8 +143,9 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
   port window -15.0 to +24.3 ps at SS on the global routes; runs/port_clock_1.rst). In release-6 these steps ran
   through the global-route stage (from b4d264f, after the input hold step's `insert_buffer` stopped behind the slew
   step's swaps in 59b0110): port window -12.6 to +15.2 ps at SS, 14 input hold buffers, one slew miss left
-  (`param_sync.set_lambda[21]`, 331.9 ps), and setup -5.3 ps after two further passes, so the setup miss is not
-  closed there. Their routed and signed-off figures are still to come (runs/release_6.rst).
+  (`param_sync.set_lambda[21]`, 331.9 ps), and setup -5.3 ps after two further passes. Routed and signed off, release-6 passed hold and the port window but
+  missed setup by 7.2 ps (the global-route stage's incremental routes read 66 ps better than the routed extraction)
+  and kept the slew miss at 0.360 ns (runs/release_6.rst).
   Release-4's wire (812,880 um), power (34.9 mW outside the macros) and SLVT share (18.2%) are above the targets of
   650,000 um, 31.2 mW and 15.8% (runs/release_4.rst).
 - Release 1.1's placement spreads the rate unit over three areas and puts lanes 0 to 2 away from their working
