@@ -33,7 +33,8 @@ checkout, and which was continued across two sessions) routed clean and gave **S
 passed and the same two failed (runs/release_6.rst): setup -7.2 ps at SS on 14 endpoints, from the input
 `rsp_ready` into the response queue, and one pin, `param_sync.set_lambda[21]`, at 0.360 ns against the 0.32 ns
 slew limit. Hold passed (+3.3 ps at FF), and every own check passed, the port window among them (-13.5 to +24.3 ps
-at SS). The signed-off release is still release
+at SS). The ECO stage's capture-clock step (`flow/eco_skew.tcl`), added after it and tried on its routed
+database (run eco-4, runs/eco_4.rst), took sign-off's setup to -6.0 ps on 8 endpoints with hold still passing. The signed-off release is still release
 1.1.
 
 **Release 1.1 is commit 5005662**, which records run `release-2`: one `make signoff` from a clean checkout with an
@@ -189,7 +190,7 @@ and Python 3 with NumPy. `.ci/run` installs Icarus Verilog and NumPy from the di
 | `make ci` | the test command: model tests, four-state reset simulation and `signoff run --only lock,design,bench,coverage,mutants` in the background, beside the flow through global placement with its checks, `signoff run --early` and `scripts/check_floorplan` on the legalized database. CI's flow (variant `ci`) places for legality alone, without timing-driven placement or repair |
 | `make signoff` | the flow from a clean checkout to GDS in `build/flow`, the threshold-swap ECO stage (`make eco`, variant `eco`), then `signoff run signoff/kellswater_gre.toml` whole with `--record` on its result, and beside it the project's own checks: the scan shift simulation of the routed netlist, the four-state reset simulation, the SLVT share, the floorplan, utilization and scan targets, the clock report on the extracted design and the exception list at the lane accumulators |
 | `make place`, `make cts`, `make route`, `make finish` | the flow up to a stage |
-| `make eco`, `make do-eco` | the ECO stage on the routed database: `flow/eco.tcl` chooses threshold swaps for the clock buffers ahead of late port registers, hold, setup and slew, `flow/eco_apply.tcl` applies them to a copy and fails on any other change, then the flow's final report and GDS in the variant `eco` (`do-eco` without rebuilding the stages before it) |
+| `make eco`, `make do-eco` | the ECO stage on the routed database: `flow/eco.tcl` chooses threshold swaps for the clock buffers ahead of late port registers, hold, setup and slew, `flow/eco_skew.tcl` takes the leaf clock buffers of registers still below 0 ps of setup to a slower flavor where hold and the port window allow, `flow/eco_apply.tcl` applies them to a copy and fails on any other change, then the flow's final report and GDS in the variant `eco` (`do-eco` without rebuilding the stages before it) |
 | `make recover-trial` | after `make signoff`, the power recovery by threshold (`flow/recover_threshold.tcl`, a trial stage outside `make signoff`) on the ECO stage's database in the variant `recover`, applied by `flow/eco_apply.tcl` (runs/recover_1.rst) |
 | `make handoff` | after `make signoff`, the hand-off views of the final ECO database in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlists with and without physical cells, SPEF, SDC of both modes), each read back by the tool that uses it; doc/integration.rst describes them |
 | `scripts/port_arc_table PORT_ARCS SIGNOFF_DIR` | the port arcs of the hand-off Liberty models against the sign-off's port timing, as the table of doc/integration.rst (`make handoff` writes it to build/handoff/port_arcs.rst) |
