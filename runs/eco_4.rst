@@ -41,9 +41,14 @@ Figure (sign-off)                      release-6             eco-4
 =====================================  ====================  ====================
 worst setup at SS (ps)                 -7.2                  -6.0
 setup endpoints missed, total (ps)     14, -70.3             8, -33.3
-hold at FF                             passed                passed
+hold at FF (ps)                        +3.3                  +3.3
 slew misses                            1 pin                 1 pin (the same)
 =====================================  ====================  ====================
+
+Every other group passed, DRC, LVS and routing among them, except ``record``. The trial ran without ``--record``, so
+that group compared its figures with the recorded ones of release 1.1 (runs/signoff.csv) and failed on cell area
+(17,635 against 17,079 um2) and wire (824,060 against 718,690 um), which are release-6's and not the step's. Power
+read 90.554 mW, as in release-6.
 
 The worst endpoint of release-6, ``response/g_queue[0].behind[34]``, kept its leaf. A separate session with
 that leaf (``clkbuf_leaf_98_clk_regs``, BUFx4) in RVT read its clock 12.4 ps later, and in the ECO's own timing
