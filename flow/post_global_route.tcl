@@ -69,41 +69,51 @@ utl::info FLW 975 "[pad_input_hold 10.0 60.0] buffers ahead of input paths' endp
 # reciprocal unit above the 320 ps slew limit of the Liberty (runs/route_1.rst). repair_design passes
 # these nets, so the driver of each net with a slew miss is given the next drive of its cell. The swaps are
 # made in the database, so no step that inserts cells may follow them in this session.
-estimate_parasitics -global_routing
+# The routes that the router mends after each round of swaps are new, and may miss again: in run release-6
+# one round left param_sync.set_lambda[21] at 331.9 ps on its rerouted wire, which extracted at 360 ps. The
+# rounds therefore repeat, up to four, until no pin misses or no driver has a larger drive.
 set db [ord::get_db]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-
-set drivers {}
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {$net eq ""} continue
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
-    lappend drivers [[sta::sta_to_db_pin $pin] getInst]
-  }
-}
-
-set swapped 0
-foreach inst [lsort -unique $drivers] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(\w+?)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> base drive suffix flavor]} continue
-  foreach larger {2 3 4 5 6 8} {
-    if {$larger <= $drive} continue
-    set next [$db findMaster "${base}x${larger}${suffix}_ASAP7_75t_$flavor"]
-    if {$next ne "NULL"} {
-      $inst swapMaster $next
-      incr swapped
-      break
+proc slew_miss_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq ""} continue
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      lappend drivers [[sta::sta_to_db_pin $pin] getInst]
     }
   }
+  return [lsort -unique $drivers]
 }
-utl::info FLW 961 "gave [llength [lsort -unique $drivers]] drivers of nets with a slew miss the next drive, $swapped swapped"
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_design_rules.rpt
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -global_routing
+  set drivers [slew_miss_drivers]
+  set swapped 0
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(\w+?)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> base drive suffix flavor]} continue
+    foreach larger {2 3 4 5 6 8} {
+      if {$larger <= $drive} continue
+      set next [$db findMaster "${base}x${larger}${suffix}_ASAP7_75t_$flavor"]
+      if {$next ne "NULL"} {
+        $inst swapMaster $next
+        incr swapped
+        break
+      }
+    }
+  }
+  utl::info FLW 961 "slew round $round: gave [llength $drivers] drivers of nets with a slew miss the next drive, $swapped swapped"
+  if {$swapped == 0} {
+    break
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_design_rules_$round.rpt
+}
 estimate_parasitics -global_routing
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -12,6 +12,7 @@ module gre_response (
 
   localparam int QUEUE_DEPTH = gre_pkg::RESULT_SLOTS - 1;
   localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
+  localparam int INDEX_WIDTH = QUEUE_DEPTH > 1 ? $clog2(QUEUE_DEPTH) : 1;
 
   logic head_valid;
   logic taken;
@@ -20,7 +21,8 @@ module gre_response (
   logic direct;
   logic push;
   logic [COUNT_WIDTH-1:0] queued;
-  logic [COUNT_WIDTH-1:0] push_index;
+  logic [INDEX_WIDTH-1:0] read_index;
+  logic [INDEX_WIDTH-1:0] write_index;
   logic [QUEUE_DEPTH-1:0][127:0] queue;
 
   // the output register is the head of the queue
@@ -30,15 +32,26 @@ module gre_response (
   assign advance = head_free && queued != '0;
   assign direct = head_free && queued == '0 && result_valid;
   assign push = result_valid && !direct;
-  assign push_index = queued - COUNT_WIDTH'(advance);
+
+  function automatic logic [INDEX_WIDTH-1:0] next_index(input logic [INDEX_WIDTH-1:0] index);
+    return index == INDEX_WIDTH'(QUEUE_DEPTH - 1) ? '0 : index + 1'b1;
+  endfunction
 
   // response_taken follows the transfer by one cycle, so rsp_ready stays inside this module
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queued <= '0;
+      read_index <= '0;
+      write_index <= '0;
       response_taken <= 1'b0;
     end else begin
       queued <= queued - COUNT_WIDTH'(advance) + COUNT_WIDTH'(push);
+      if (advance) begin
+        read_index <= next_index(read_index);
+      end
+      if (push) begin
+        write_index <= next_index(write_index);
+      end
       response_taken <= taken;
     end
   end
@@ -53,26 +66,19 @@ module gre_response (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      rsp_data <= queue[0];
+      rsp_data <= queue[read_index];
     end else if (direct) begin
       rsp_data <= result_data;
     end
   end
 
+  // The queue is a ring: an entry is written once and stays in place until the head takes it, so rsp_ready
+  // reaches the head and the two indices and none of the entries. An entry is written whenever a result
+  // arrives, also when the result goes straight to the head: the queue is then empty and the entry unused.
   for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_queue
-    logic [127:0] behind;
-
-    if (index < QUEUE_DEPTH - 1) begin : g_middle
-      assign behind = queue[index + 1];
-    end else begin : g_tail
-      assign behind = queue[index];
-    end
-
     always_ff @(posedge clk) begin
-      if (push && push_index == COUNT_WIDTH'(index)) begin
+      if (result_valid && write_index == INDEX_WIDTH'(index)) begin
         queue[index] <= result_data;
-      end else if (advance) begin
-        queue[index] <= behind;
       end
     end
   end
