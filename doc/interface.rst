@@ -11,6 +11,10 @@ Transfers on the ``clk`` ports follow the valid/ready rule of AXI4-Stream. A tra
 of ``clk`` at which both valid and ready are high. A sender keeps its valid and data unchanged until the transfer,
 and ready may rise before or after valid. The block does not check this rule on its inputs.
 
+Cycle counts count edges of ``clk``: an output that changes N cycles after a transfer at edge E is first sampled
+changed at edge E + N, and a latency runs from the accepting edge to the first edge at which the output is
+sampled changed.
+
 
 Ports
 -----
@@ -202,8 +206,8 @@ A load is 512 beats. Beat b (counted from 0) carries four antennas of one user, 
 Gaps (``ch_tvalid`` low) are allowed anywhere in a load. ``ch_tready`` is high whenever the block is out of reset,
 except from the cycle after the transfer of a good load's last beat until the Gram build has read the channel store
 for the last time. It then rises again, and the next beat is beat 0 of the next load. The low time is the wait for
-the groups in flight plus the Gram build, as given in the cycle budget of the Kellswater-GRE specification. Beats of
-a load are taken while groups run, because groups read only the Gram store.
+the groups in flight plus the Gram build, and the cycle budget of the Kellswater-GRE specification gives it for each
+lane count. Beats of a load are taken while groups run, because groups read only the Gram store.
 
 When the build ends, the new pool is valid, the pool count steps, and requests are taken again. A load whose
 ``ch_tlast`` is misplaced is discarded as described under stream errors.
@@ -263,9 +267,16 @@ when all of the following hold:
 * the ``clk`` side holds a parameter set,
 * fewer than four groups are accepted and not yet taken at the port.
 
-``req_ready`` may also be low for a cycle after each accepted request, while the request moves on from its input
-register. A slot is freed by the transfer of its result, and ``req_ready`` can rise from the second cycle after
-it. ``rsp_valid`` and ``rsp_data`` stay unchanged until the result is taken.
+``req_ready`` is also low in two further cases:
+
+* for a cycle after each accepted request, while the request moves on from its input register;
+* while an accepted request waits in the input register for the gather to take the previous group, which happens
+  with three groups in flight. The bench's ten runs saw it last up to 43 cycles with ``req_ready`` low, at four
+  and at two lanes.
+
+Otherwise ``req_ready`` is high whenever the listed conditions hold. A slot is freed by the transfer of its result,
+and ``req_ready`` can rise from the second cycle after it. ``rsp_valid`` and ``rsp_data`` stay unchanged until the
+result is taken.
 
 
 APB registers
@@ -331,7 +342,8 @@ unmapped address, complete with ``pslverr`` = 1 and have no effect, and a read t
      - RO
      - 0x0000_0400
      - [0] pool valid, [2:1] pool count, [3] build pending or running, [4] ``clk`` side holds a parameter set,
-       [15:8] LANES
+       [15:8] LANES. While a later load waits for its build or is being built, [0] stays 1 with the old count,
+       and [3] is 1.
    * - 0x024
      - ERROR
      - W1C
@@ -344,7 +356,9 @@ unmapped address, complete with ``pslverr`` = 1 and have no effect, and a read t
      - [15:0] results taken at the port since the end of the last ``rst_n``, modulo 2^16
 
 STATUS and GROUPS are snapshots that the ``clk`` side sends continuously, and they show a change in the ``clk``
-domain within 16 ``pclk`` cycles. COMMIT reads 1 right after ``presetn``, because the defaults are then sent as a
+domain within 16 ``pclk`` cycles, counted from the ``clk`` edge of the change to the ``pclk`` edge that samples the
+read's setup phase. The TLAST error travels in the same snapshot, so ERROR[0] is set within 16 ``pclk`` cycles of
+the error. COMMIT reads 1 right after ``presetn``, because the defaults are then sent as a
 commit. A TLAST error that arrives in the same ``pclk`` cycle as a write that clears ERROR leaves the bit set.
 
 Parameter sets
@@ -431,6 +445,7 @@ ports follow from the next edge.
      - ``ch_tready``, ``req_ready`` and ``rsp_valid`` are low until the reset ends. The pool becomes invalid, a
        partly received load is lost, and groups in flight and results waiting at the port are dropped without a
        response. The pool count and GROUPS return to 0. The APB registers, ERROR and the committed set are kept.
+       A TLAST error less than 16 ``pclk`` cycles old when ``rst_n`` falls may be lost before it reaches ERROR.
    * - end of ``rst_n``
      - ``ch_tready`` is high in the first cycle, and the next beat is beat 0 of a new load. The ``clk`` side asks
        for the committed set and keeps ``req_ready`` low until the set has arrived and a new load has been built.
@@ -499,8 +514,8 @@ not be trusted.
    * - zero channel vector, λ > 0
      - The user's diagonal is λ alone and its off-diagonal entries are 0. Its layer rates 0 or close to it. The
        other layers are scored normally unless λ is small against their diagonals, when their rates lose precision
-       (review R18).
-     - none
+       (review R18). The layer's noise term z - λc is exactly 0 before rounding and can round below 0.
+     - none, or NEG from that layer's noise term
    * - zero channel vector, λ = 0
      - The diagonal is 0, its reciprocal is taken as 16384 and sets the shared exponent, so the rates of the other
        layers lose their precision and most read 4095.
@@ -531,6 +546,6 @@ not be trusted.
    * - λ large against the pool's diagonals (low SNR)
      - The group is scaled down by its own shift, so the regularized diagonal keeps its full value.
      - none
-   * - rate above 15.996 b/s/Hz
-     - Rate 4095.
+   * - rate that rounds above 4095 (above 15.996 b/s/Hz)
+     - Rate 4095. A rate that rounds to exactly 4095 is not clamped and sets no flag.
      - SAT

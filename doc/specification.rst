@@ -331,7 +331,8 @@ Each flag is set for the group when its condition holds for any entry or layer.
    * - DUP
      - a user index appears more than once in the request
    * - SAT
-     - a rate was clamped at 4095, including De = 0 with Nu > 0
+     - a rate rounded above 4095 and was clamped to it, or De = 0 with Nu > 0. A rate that rounds to exactly 4095
+       does not set it.
    * - NEG
      - a noise term ``dn`` was negative and set to 0
    * - ZERO
@@ -608,15 +609,45 @@ either side, so in a sustained stream one result leaves every 176 to 185 cycles,
 400.
 
 LANES stays at 4 because of latency. The limit of 300 cycles is stated at four lanes, and each pass that a smaller
-lane count adds costs 80 cycles a group (8 in X, 64 in W, 8 in Z). An uncontended request would take 361 cycles at
-three lanes and 441 at two. Fewer lanes would not bring the block near the first estimate of 48,000 cells
-either. Synthesis gives 92,218 cells at two lanes, 109,087 at three and 124,789 at four (runs ``lanes-2``,
+lane count adds costs about 80 cycles a group (8 in X, 64 in W, 8 in Z). The bench at each lane count gives
+(``scripts/lane_bench``, run ``lane-bench``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - One-parity group, uncontended
+     - Mixed groups, uncontended
+     - group_cycles
+     - ``req_ready`` after the last beat
+     - ``ch_tready`` after the last beat
+   * - 4
+     - 281
+     - 266 to 278
+     - 180
+     - 9,236
+     - 9,222
+   * - 3
+     - 360
+     - 345 to 357
+     - 260
+     - 11,988
+     - 11,974
+   * - 2
+     - 439
+     - 424 to 436
+     - 340
+     - 17,428
+     - 17,414
+
+Fewer lanes would not bring the block near the first estimate of 48,000 cells either. Synthesis gives 92,218 cells at two lanes, 109,087 at three and 124,789 at four (runs ``lanes-2``,
 ``lanes-3`` and ``route-2``), and at two lanes the units other than the lanes alone hold about 69,000.
 
-A Gram build takes 9,216 cycles at four lanes and waits for the groups in flight, at most four, which can take about
-800 cycles. With no group in flight, ``req_ready`` rises 9,236 cycles after the transfer of the last beat, which are
-the rounds and 20 cycles of ingest, lane and rounding pipeline, whatever the data. Every testbench run holds such a
-build to exactly 9,236 cycles. Requests wait for the build, so a request that meets a load is not uncontended
+A Gram build takes the cycles of the build table (9,216 at four lanes) and waits for the groups in flight, at most
+four, which can take about 800 cycles. With no group in flight, ``req_ready`` rises after the build table's cycles
+plus 20 of ingest, lane and rounding pipeline, at every lane count and whatever the data, and ``ch_tready`` rises 14
+cycles before it, after the last channel-store read (table above). Every testbench run holds both to exactly 9,236
+and 9,222 cycles. Requests wait for the build, so a request that meets a load is not uncontended
 (review R9). The
 case ``tests/cases/workload`` holds 64 groups for the sustained workload and then two groups of each parity. All 68
 are first sent one at a time, which gives ``latency_cycles``, and the 64 are then sent back to back on the same
@@ -939,8 +970,11 @@ leaves are most of the clock's power (5.7 of the 8.2 mW of clock buffers in rele
 balance late leaves start from tree buffers, never from a clock gate's output, since the gates are ICGx1. ``pclk`` has its own small tree in the APB region. Insertion
 delay and skew are reported as soon as the tree is built, port registers first.
 
-Flops and clock buffers use LVT. Synthesis and repair may use RVT, LVT and SLVT, with SLVT at most 35% of the
-cells, counted at every stage.
+Synthesis maps flops to LVT, and the tree builder uses LVT buffers. From placement on, the repairs may give any cell
+another flavor of the same footprint (RVT, LVT or SLVT), flops and clock buffers among them: at the tree stage of
+run ``rel-7``, 381 of 13,159 flops and 75 of 2,459 clock buffers were RVT or SLVT. The ECO stage gives the clock
+buffers ahead of late port registers their fastest flavor and the leaf buffers of registers that still miss setup
+a slower one (``flow/eco.tcl``, ``flow/eco_skew.tcl``). SLVT stays at most 35% of the cells, counted at every stage.
 
 
 Timing budgets
@@ -989,8 +1023,8 @@ registered once in each lane, and those copies are kept through synthesis so tha
 multipliers. Synthesis runs hierarchically with ABC bypassed and an empty adder map, so that adders are not ripple
 chains.
 
-``rst_n`` and ``presetn`` reach only the clear pins of the reset synchronizers in ``func`` mode, bounded at 500 ps
-with no hold check. Paths between ``clk`` and ``pclk`` end at a synchronizer or at a register loaded only after its
+``rst_n`` and ``presetn`` reach only the data input of the first stage of their reset synchronizers in ``func``
+mode, bounded at 500 ps with no hold check. Paths between ``clk`` and ``pclk`` end at a synchronizer or at a register loaded only after its
 synchronized request has risen, and are bounded at one ``clk`` period with no hold check. In ``shift`` mode the scan
 and functional ports have 1.0 ns outside delay against the 5 ns period, and the resets are bounded at 2.5 ns.
 
@@ -1098,3 +1132,13 @@ Changes after the freeze:
        synthesized netlist is proved equal to the final one, and the gate-level bench passed. Packed
        arrays are not inferred as memories, and a synthesis of the unit alone keeps names such as
        ``stage_divisor[17]``
+   * - ``gre_response``
+     - the three queue entries form a ring: a result is written to the entry at the write index and stays there
+       until the head takes it by the read index, where the entries used to shift towards the head. The ports
+       behave as before, cycle for cycle
+     - the sign-off of run ``release-6`` failed setup at SS by 7.2 ps on 14 endpoints from ``rsp_ready`` into the
+       shifting entries (``response/g_queue[0].behind[*]``), whose enable ``rsp_ready`` reached through its fan-out
+       of 384 entry registers across the west edge; the capture-clock step of run ``eco-4`` could not slow their
+       leaf, whose scan inputs come straight from the neighbouring entry. ``rsp_ready`` now reaches the 128 head
+       registers, the count, the two indices and ``response_taken``. The bench gives the same figures (281, 266 to
+       278, 180 and 9,236 cycles), and the mutant draw of this RTL left the same three survivors

@@ -16,7 +16,7 @@ northwest arm, the working banks along the south edge of the elbow and the Gram 
 
 ## Status
 
-The RTL was frozen at commit dd74c83 (specification, section RTL freeze), and changed once since, with its reason
+The RTL was frozen at commit dd74c83 (specification, section RTL freeze), and changed twice since, each time with its reason
 in the specification's list of changes after the freeze.
 
 **The flow on main is not signed off.** Since commit e056e68 it places each unit in a region of the floorplan
@@ -77,8 +77,9 @@ The planned size is 124,800 cells at synthesis, corrected from the first estimat
 synthesized netlist to 144,000 (1.5 times the locked `cells` setting of 96,000). The rate unit alone is about
 34,000 cells (eight entry squarers and three shared 16 x 44 multipliers, all in carry-save form), each lane
 about 11,000 and the Gram build about 12,000. No function was padded or cut. Synthesis at three lanes gives 109,087
-cells and at two 92,218 (runs/lanes.rst). A group would then take 257 lane cycles against 267 or 337 against 400
-(simulated), and an uncontended request 361 or 441 cycles against the limit of 300, so the block keeps four lanes.
+cells and at two 92,218 (runs/lanes.rst). A group would then take 260 lane cycles against 267 or 340 against 400, and
+an uncontended one-parity request 360 or 439 cycles against the limit of 300 (the bench at those lane counts, run
+lane-bench), so the block keeps four lanes.
 Only four lanes were taken through the flow beyond synthesis.
 
 The design is flat, so there is no hierarchy to time flat: the sign-off run's timing is the block's whole timing.
