@@ -1134,8 +1134,9 @@ Changes after the freeze:
        ``stage_divisor[17]``
    * - ``gre_response``
      - the three queue entries form a ring: a result is written to the entry at the write index and stays there
-       until the head takes it by the read index, where the entries used to shift towards the head. The ports
-       behave as before, cycle for cycle
+       until the head takes it by the read index, where the entries used to shift towards the head. The head's
+       next value is chosen without ``rsp_ready``, which only enables its load. The ports behave as before, cycle
+       for cycle
      - the sign-off of run ``release-6`` failed setup at SS by 7.2 ps on 14 endpoints from ``rsp_ready`` into the
        shifting entries (``response/g_queue[0].behind[*]``), whose enable ``rsp_ready`` reached through its fan-out
        of 384 entry registers across the west edge; the capture-clock step of run ``eco-4`` could not slow their

@@ -35,18 +35,56 @@ source $::env(DESIGN_DIR)/check_placed.tcl
 # synchronizer settled in the northwest arm, and in run eco-4 its path to param_sync at the far end of the
 # southeast arm was the worst setup endpoint (-6.0 ps at SS). The inner corner of the notch is the point of
 # the L nearest its farthest registers (about 230 um from the northwest and the southeast ends, against
-# about 390 um from the northwest arm). Legalization and the repairs that follow take it from there.
+# about 390 um from the northwest arm). The reset nets start at the test-mode selects after the flops, which
+# are top-level cells, so the cells that the flops drive outside any unit go there too, with an inverter or
+# buffer behind them: in trial run rel-7 only the three flops moved, and the select of the logic reset stayed
+# at (35.6, 47.5) um, two wire buffers away. Legalization and the repairs that follow take them from there.
+if {[info commands unit_of] eq ""} {
+  source $::env(PROJECT_DIR)/flow/regions.tcl
+}
 set dbu [$block getDbUnitsPerMicron]
 set corner_x [expr {round((138.78 - 3.0) * $dbu)}]
 set corner_y [expr {round((91.80 - 3.0) * $dbu)}]
-set moved 0
+set reset_cells {}
 foreach inst [$block getInsts] {
-  if {![string match {clk_reset[./]*} [string map {\\ ""} [$inst getName]]]} continue
+  if {[string match {clk_reset[./]*} [string map {\\ ""} [$inst getName]]]} {
+    lappend reset_cells $inst
+  }
+}
+set flops [llength $reset_cells]
+# cells outside every unit that the given cells drive, over nets of at most 8 pins
+proc reset_select_loads {cells} {
+  set found {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
+      foreach other [$net getITerms] {
+        set load [$other getInst]
+        if {$load eq $inst || [$load isFixed] || [[$load getMaster] isBlock]} continue
+        if {[unit_of [$load getName]] ne "" || [[$load getMaster] isSequential]} continue
+        lappend found $load
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+set selects [reset_select_loads $reset_cells]
+set behind {}
+foreach load [reset_select_loads $selects] {
+  if {[regexp {^(INV|BUF)} [[$load getMaster] getName]] && $load ni $selects} {
+    lappend behind $load
+  }
+}
+foreach inst [concat $reset_cells $selects $behind] {
   $inst setLocation $corner_x $corner_y
   $inst setPlacementStatus PLACED
-  incr moved
 }
-if {$moved == 0} {
-  utl::error FLW 1065 "no cell of the clk reset synchronizer (clk_reset) was found to place"
+if {$flops == 0 || [llength $selects] == 0} {
+  utl::error FLW 1065 "the clk reset synchronizer (clk_reset) has $flops flops and [llength $selects] selects to place"
 }
-utl::info FLW 1066 "$moved cells of the clk reset synchronizer placed at the inner corner of the L"
+utl::info FLW 1066 "clk reset synchronizer at the inner corner of the L: $flops flops, [llength $selects] selects and [llength $behind] cells behind them"
+foreach inst [concat $selects $behind] {
+  utl::info FLW 1067 "  [$inst getName] ([[$inst getMaster] getName])"
+}

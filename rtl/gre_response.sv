@@ -64,11 +64,16 @@ module gre_response (
     end
   end
 
+  // The head's next value is chosen without rsp_ready, which then only enables the load: the head loads the
+  // oldest entry on advance and the arriving result on direct, and the two exclude each other by the count.
+  logic head_load;
+  logic [127:0] head_next;
+  assign head_load = head_free && (queued != '0 || result_valid);
+  assign head_next = queued != '0 ? queue[read_index] : result_data;
+
   always_ff @(posedge clk) begin
-    if (advance) begin
-      rsp_data <= queue[read_index];
-    end else if (direct) begin
-      rsp_data <= result_data;
+    if (head_load) begin
+      rsp_data <= head_next;
     end
   end
 
