@@ -777,7 +777,8 @@ regions tile the core, so every cell has a region during global placement.
      - 3,612
      - 0.51
    * - west edge
-     - ``request``, ``response``
+     - ``request``, ``response``, the parameter set in use (``param_sync.set_lambda``, ``set_sigma2``,
+       ``set_power``), which only the request unit reads
      - 2.16, 85.86, 16.20, 185.76
      - 624
      - 1,402

@@ -24,7 +24,13 @@ dict set regions series units {series}
 dict set regions series box [list 16.2 $lane_top 126.792 $channel_store_bottom]
 dict set regions gram_build units {gram_build}
 dict set regions gram_build box [list 50.004 $channel_store_bottom 92.88 185.76]
-dict set regions west_edge units {request response}
+# The parameter set in use (param_sync.set_lambda, set_sigma2, set_power) is read only by the request
+# unit's input register. Fenced with the rest of param_sync in the rate region, those registers sat at its west
+# end and their hold selects by their loads at the west edge, 175 um away, so that in trial rel-7 the wire into
+# param_sync.set_lambda[3] left the global-route stage at 341 ps of slew against 320 with a BUFx16f at its head,
+# as param_sync.set_lambda[21] had in release-6 (360 ps in sign-off). They load from the held set of the pclk
+# side, a crossing bounded at one clk period, so they go with their readers.
+dict set regions west_edge units {request response param_sync.set_lambda param_sync.set_sigma2 param_sync.set_power}
 dict set regions west_edge box [list 2.16 $lane_top 16.2 185.76]
 dict set regions stream units {stream_in}
 dict set regions stream box [list 126.792 $lane_top 138.78 185.76]
