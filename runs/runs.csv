@@ -43,3 +43,5 @@ sp-1,trial on release-6's global-route database: a fresh global route read -81.1
 release-6c,continuation of release-6 from b4d264f at detailed routing in the same checkout; routed clean (824061 um); ECO setup -71.6 to -6.6 ps; SIGNOFF FAIL on setup (rsp_ready into the response queue; 14 endpoints) and one slew pin (param_sync.set_lambda[21]); hold and own checks pass; port window -13.5 to +24.3 ps,126765,17635,,-0.0072,-0.0703,0.0033,0,0,17.9,252,42.9,release_6.rst
 eco-4,trial of the ECO capture-clock step (flow/eco_skew.tcl) on release-6 routed database: 5 leaf buffers to a slower flavor; sign-off setup -7.2 to -6.0 ps (14 to 8 endpoints; total -70.3 to -33.3 ps); hold passes; the slew pin unchanged,,,,-0.0060,-0.0333,,0,,,,,eco_4.rst
 lane-bench,bench at 4/3/2 lanes,,,,,,,,,,,,lane_bench.rst
+rel-7,release run of 574d7f6 stopped after the global-route stage (116 min on the new machine): GRT setup -3.5 ps (set_lambda loop across the die) and one slew pin (param_sync.set_lambda[3] 341 ps); port window -14.1/+33.8 ps on global routes,,,,-0.0035,,0.0000,0,,,116,4.1,rel_7.rst
+rel-8,release run of 8f4b1f4 stopped in its tree stage when d6dafb6 superseded it,,,,,,,,,,55,,rel_7.rst
