@@ -646,8 +646,8 @@ Fewer lanes would not bring the block near the first estimate of 48,000 cells ei
 A Gram build takes the cycles of the build table (9,216 at four lanes) and waits for the groups in flight, at most
 four, which can take about 800 cycles. With no group in flight, ``req_ready`` rises after the build table's cycles
 plus 20 of ingest, lane and rounding pipeline, at every lane count and whatever the data, and ``ch_tready`` rises 14
-cycles before it, after the last channel-store read (table above). Every testbench run holds both to exactly 9,236
-and 9,222 cycles. Requests wait for the build, so a request that meets a load is not uncontended
+cycles before it, after the last channel-store read (table above). Every testbench run holds such a build to
+exactly 9,236 cycles. Requests wait for the build, so a request that meets a load is not uncontended
 (review R9). The
 case ``tests/cases/workload`` holds 64 groups for the sustained workload and then two groups of each parity. All 68
 are first sent one at a time, which gives ``latency_cycles``, and the 64 are then sent back to back on the same

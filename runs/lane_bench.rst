@@ -3,15 +3,17 @@ Run lane-bench: the bench at two, three and four lanes
 
 The cycle figures of the specification's cycle budget at three and two lanes were derived from the schedule
 (run lanes-2 and lanes-3, which stopped after synthesis). This run simulates them. ``scripts/lane_bench`` copies
-the RTL files of ``design.json`` into a build folder, sets LANES in the copy of ``gre_pkg.sv``, and sets four
-constants in a copy of the bench: the one-parity latency, the build time and the rise of ``ch_tready`` that the
-bench holds exactly, and the error limit, raised so that the run goes on past the 300-cycle latency limit, which
-only four lanes meet, and prints every figure. It builds the copy with Verilator and the project's macro and clock
-gate models and runs ``test=workload`` at seed 1. The RTL is that of commit 574d7f6::
+the RTL files of ``design.json`` into a build folder, sets LANES in the copy of ``gre_pkg.sv``, and sets three
+constants in a copy of the bench: the one-parity latency and the build time that the bench holds exactly, and the
+error limit, raised so that the run goes on past the 300-cycle latency limit, which only four lanes meet, and
+prints every figure. It adds a monitor to the copy that prints the cycles from the last beat of a load that finds
+no group in flight to the first edge at which ``ch_tready`` is sampled high. It builds the copy with Verilator and
+the project's macro and clock gate models and runs ``test=workload`` at seed 1, whose one such load is the first.
+The RTL is that of commit 8f4b1f4::
 
-   scripts/lane_bench 4 281 9236 9222
-   scripts/lane_bench 3 361 11988 11974
-   scripts/lane_bench 2 439 17428 17414
+   scripts/lane_bench 4 281 9236
+   scripts/lane_bench 3 360 11988
+   scripts/lane_bench 2 439 17428
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,7 @@ gate models and runs ``test=workload`` at seed 1. The RTL is that of commit 574d
      - 260
      - 11,988
      - 11,974
-     - fails the 300-cycle limit, the mixed range of four lanes and, with 361 given, the one-parity latency
+     - fails the 300-cycle limit and the mixed range of four lanes
    * - 2
      - 439
      - 424 to 436
@@ -45,17 +47,17 @@ gate models and runs ``test=workload`` at seed 1. The RTL is that of commit 574d
      - 17,414
      - fails the 300-cycle limit and the mixed range of four lanes
 
-The three-lane run was first given the derived 361 cycles and failed each one-parity group at 360, which the
-table gives. The build time is the build table's cycles plus 20 at every count, and ``ch_tready`` rises 14 cycles
+A first three-lane run, given the derived 361 cycles, failed each one-parity group at 360. The build time is the build table's cycles plus 20 at every count, and ``ch_tready`` rises 14 cycles
 before ``req_ready``. Only ``test=workload`` was run at three and two lanes.
 
 ch_tready after a build
 -----------------------
 
-The bench now holds the rise of ``ch_tready`` after a build with no group in flight to exactly 9,222 cycles after
-the transfer of the last beat (``CH_TREADY_LATENCY``), beside the 9,236 of ``req_ready``. With the constant first set
-to 9,221, the sign-off's bench group failed every run that builds a pool ("ch_tready rose 9222 cycles after the
-last beat of a load with no group in flight, expected 9221"); at 9,222 all ten runs passed.
+The rise of ``ch_tready`` was first held exactly in the bench itself (9,222 cycles). With the constant set to 9,221
+the bench group of the sign-off failed every run that builds a pool ("ch_tready rose 9222 cycles after the last
+beat of a load with no group in flight, expected 9221"), and at 9,222 all ten runs passed. The bench file is under
+the sign-off lock, whose comparison then failed, so the check was taken out again and the figure is measured by
+the monitor of ``scripts/lane_bench`` instead. That monitor is no check: nothing fails if the figure changes.
 
 req_ready with a request held
 -----------------------------

@@ -19,10 +19,6 @@ module kellswater_gre_tb;
   // a build with no group in flight, from the last beat to req_ready; the data does not change it
   localparam int BUILD_LATENCY = 9236;
 
-  // the same build, from the last beat to the rise of ch_tready after the last channel-store read, the
-  // first edge at which ch_tready is sampled high
-  localparam int CH_TREADY_LATENCY = 9222;
-
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam real PCLK_PHASE_NS = 3.7183;
   localparam real WATCHDOG_NS = 250000.0;
@@ -320,7 +316,6 @@ module kellswater_gre_tb;
   int uncontended_parity [2] = '{0, 0};
   bit budget_checked = 1'b0;
   bit build_timed = 1'b0;
-  bit ch_timed = 1'b0;
   bit build_ready_fell = 1'b0;
   longint take_cycles [$];
   longint last_result_cycle = 0;
@@ -417,7 +412,6 @@ module kellswater_gre_tb;
     in_flight.push_back(group);
     accepted_total++;
     build_timed = 1'b0;
-    ch_timed = 1'b0;
     if (in_flight.size() > RESULT_SLOTS) begin
       fail($sformatf("%0d groups accepted and not taken, the result slots hold %0d", in_flight.size(), RESULT_SLOTS));
     end
@@ -483,7 +477,6 @@ module kellswater_gre_tb;
       req_hold_until = cycle + BUILD_CYCLES_MIN;
       groups_at_last_beat = in_flight.size();
       build_timed = in_flight.size() == 0;
-      ch_timed = in_flight.size() == 0;
       build_ready_fell = 1'b0;
     end else if (load_beat == LOAD_BEATS - 1 || ch_tlast) begin
       load_beat = 0;
@@ -526,14 +519,6 @@ module kellswater_gre_tb;
                          cycle - last_good_beat, BUILD_LATENCY));
         end
         build_timed = 1'b0;
-      end
-
-      if (ch_timed && ch_tready && cycle > last_good_beat) begin
-        if (cycle - last_good_beat != CH_TREADY_LATENCY) begin
-          fail($sformatf("ch_tready rose %0d cycles after the last beat of a load with no group in flight, expected %0d",
-                         cycle - last_good_beat, CH_TREADY_LATENCY));
-        end
-        ch_timed = 1'b0;
       end
 
       if (ch_tvalid && ch_tready) stream_beat();
@@ -591,7 +576,6 @@ module kellswater_gre_tb;
       ch_hold_until = -1;
       req_hold_until = -1;
       build_timed = 1'b0;
-      ch_timed = 1'b0;
       head_seen = 1'b0;
       rsp_waiting = 1'b0;
       taken_since_reset = 0;
