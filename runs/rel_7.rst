@@ -56,4 +56,6 @@ rel-8: 8f4b1f4, stopped in the tree stage
 Started at 22:58:28. Its post-global-placement hook moved the three flops, five selects (the logic and port reset
 selects and the inverters between the flops) and the inverter behind the logic reset's select to the inner corner
 (FLW-1066). It was stopped at 23:53 in its tree stage, when rel-7's global-route database had shown the slew miss
-that d6dafb6 mends, and release run rel-9 started from d6dafb6.
+that d6dafb6 mends. A first start of release run rel-9 from d6dafb6 was stopped in synthesis when the sign-off
+lock was found to fail on the bench change of 8748ffb, and rel-9 started again at 00:12:46 from 0322d75,
+which restores the locked bench.
