@@ -34,8 +34,12 @@ passed and the same two failed (runs/release_6.rst): setup -7.2 ps at SS on 14 e
 `rsp_ready` into the response queue, and one pin, `param_sync.set_lambda[21]`, at 0.360 ns against the 0.32 ns
 slew limit. Hold passed (+3.3 ps at FF), and every own check passed, the port window among them (-13.5 to +24.3 ps
 at SS). The ECO stage's capture-clock step (`flow/eco_skew.tcl`), added after it and tried on its routed
-database (run eco-4, runs/eco_4.rst), took sign-off's setup to -6.0 ps on 8 endpoints with hold still passing. The signed-off release is still release
-1.1.
+database (run eco-4, runs/eco_4.rst), took sign-off's setup to -6.0 ps on 8 endpoints with hold still passing. For its two misses the response queue became
+a ring whose head loads a value chosen without `rsp_ready` (specification, changes after the freeze), the `clk` reset
+synchronizer and its selects are placed at the inner corner of the L, and the parameter set in use sits at the west
+edge beside the request unit that reads it. The release runs `rel-7` and `rel-8` of the first of these commits were
+stopped before routing (runs/rel_7.rst), and the release run `rel-9` of commit 0322d75 started at 00:12:46 on a
+machine that ran the stages to the global route in 116 minutes. The signed-off release is still release 1.1.
 
 **Release 1.1 is commit 5005662**, which records run `release-2`: one `make signoff` from a clean checkout with an
 empty build folder at the pinned thread counts (runs/release_2.rst). Its stages ran from commit 08a5b20 up to the
