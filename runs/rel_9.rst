@@ -1,0 +1,42 @@
+Run rel-9: ``make signoff`` of 0322d75
+======================================
+
+A release run for release 1.2 on the machine of runs rel-7 and rel-8 (AMD EPYC, 15 cores, 47 GB). ``make signoff``
+ran from a clean checkout of commit 0322d75 with an empty build folder, at the pinned thread counts of the Makefile,
+started at 00:12:46. Beside it ran, until 00:33, the CI flow (``make ci-flow``, six threads, in another build
+folder), and later only short reads of its logs and reports. 0322d75 holds, against release-6's b4d264f: the response queue
+as a ring whose head loads a value chosen without ``rsp_ready`` (specification, changes after the freeze), the
+ECO stage's capture-clock step (``flow/eco_skew.tcl``), the ``clk`` reset synchronizer with its selects at the
+inner corner of the L after global placement, the parameter set in use in the west edge region, and the slew
+rounds of the global-route stage.
+
+Stages up to detailed routing
+-----------------------------
+
+From the logs (``scripts/stage_times``)::
+
+   base/1_2_yosys                        4.9      0.7
+   base/2_1_floorplan                    3.1      1.3
+   base/3_3_place_gp                    11.4      2.5
+   base/3_4_place_resized                4.4      1.6
+   base/3_5_place_dp                     6.4      1.9
+   base/4_1_cts                         17.3      2.6
+   base/5_1_grt                         46.6      4.0
+   total to the global route            95.6
+
+- Placement moved the three reset synchronizer flops, five selects and one inverter to the inner corner (FLW-1066).
+- Tree stage: 1,269 hold buffers for 1,140 endpoints; ``4_clock_tree_balanced.rpt`` at SS: insertion 390.0 ps mean,
+  skew 76.8 ps, port window -17.9 / +18.5 ps (PASS), at FF -6.8 / +9.2 ps.
+- Global-route stage: 1,001,568 um of global routes with no overflow; design repair 1,315 buffers in 673 nets and
+  635 cells resized (1,007 slew and 3 capacitance misses); setup repair 421 buffers and 789 cells resized (581 to a
+  faster flavor); 7 delay buffers ahead of 24 early port registers, which took the port window at SS on the global
+  routes from -21.3 / +18.0 to -11.6 / +18.4 ps (PASS; FF -5.9 / +10.0); one setup pass on the rerouted nets, -0.2 to
+  +7.5 ps; 32 input hold buffers; slew rounds: 4 drivers given the next drive, then none left. The stage ended at
+  +7.5 ps of setup (against a repair margin of 15 ps) and +0.1 ps of hold, with no slew, capacitance or fanout miss.
+
+Detailed routing
+----------------
+
+``base/5_2_route`` took 56.9 minutes at ten threads, with a peak of 39.1 GB (the earlier machine took 146.6 minutes
+for release-6). Violations after each iteration: 36,657, 5,634, 4,109, 122, 16, 1, 1, 0; the routed wire is
+789,134 um (release-6 824,061). The stages up to fill took 153.1 minutes in all.
