@@ -40,3 +40,20 @@ Detailed routing
 ``base/5_2_route`` took 56.9 minutes at ten threads, with a peak of 39.1 GB (the earlier machine took 146.6 minutes
 for release-6). Violations after each iteration: 36,657, 5,634, 4,109, 122, 16, 1, 1, 0; the routed wire is
 789,134 um (release-6 824,061). The stages up to fill took 153.1 minutes in all.
+
+Final report and ECO stage
+--------------------------
+
+The base variant's final report (6.9 minutes) read -75.9 ps of setup at SS (total -1,857.9 ps) on the routed
+extraction, where the global-route stage had closed at +7.5 ps: the global routes' parasitics were again about
+80 ps optimistic (release-6: -5.3 to -71.6 ps). The ECO stage (``6_eco.log``, ``6_eco_skew.log``), in its own timing
+on the extracted parasitics with both corners loaded:
+
+- before: setup -75.9 ps, hold -7.0 ps; port registers of ``clk`` up to 20.3 ps after the mean at SS (target
+  25.0 ps), so the port clock step swapped no clock buffer;
+- hold step: 46 endpoints under 4.0 ps at FF, 42 cells to a slower flavor; a second round found 13 with no cell
+  left to swap;
+- setup step (threshold swaps only): 152 endpoints, 219 cells to a faster flavor, -75.9 to -11.7 ps (total -142.7 ps
+  on 36 endpoints), the worst ``work_banks.g_bank[2].bank/macro/wmask_in[0]``; no slew miss;
+- capture-clock step: 36 endpoints below 0 ps, no leaf buffer could go to a slower flavor;
+- 261 swaps applied; setup -11.7 ps and hold -0.7 ps in the stage's own timing.
