@@ -38,8 +38,10 @@ database (run eco-4, runs/eco_4.rst), took sign-off's setup to -6.0 ps on 8 endp
 a ring whose head loads a value chosen without `rsp_ready` (specification, changes after the freeze), the `clk` reset
 synchronizer and its selects are placed at the inner corner of the L, and the parameter set in use sits at the west
 edge beside the request unit that reads it. The release runs `rel-7` and `rel-8` of the first of these commits were
-stopped before routing (runs/rel_7.rst), and the release run `rel-9` of commit 0322d75 started at 00:12:46 on a
-machine that ran the stages to the global route in 116 minutes. The signed-off release is still release 1.1.
+stopped before routing (runs/rel_7.rst). The release run `rel-9` of commit 0322d75 (runs/rel_9.rst) closed the
+global-route stage at +7.5 ps of setup with no slew miss and routed clean in 2 hours 33 minutes from an empty build
+folder, but its routed extraction read -75.9 ps, and the ECO stage's threshold swaps left -11.7 ps of setup and
+-0.7 ps of hold in its own timing. The signed-off release is still release 1.1.
 
 **Release 1.1 is commit 5005662**, which records run `release-2`: one `make signoff` from a clean checkout with an
 empty build folder at the pinned thread counts (runs/release_2.rst). Its stages ran from commit 08a5b20 up to the
