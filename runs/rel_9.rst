@@ -57,3 +57,22 @@ on the extracted parasitics with both corners loaded:
   on 36 endpoints), the worst ``work_banks.g_bank[2].bank/macro/wmask_in[0]``; no slew miss;
 - capture-clock step: 36 endpoints below 0 ps, no leaf buffer could go to a slower flavor;
 - 261 swaps applied; setup -11.7 ps and hold -0.7 ps in the stage's own timing.
+
+Sign-off
+--------
+
+``signoff run signoff/kellswater_gre.toml -j 11 --out build/signoff/full --record`` began at about 03:13. Its slack
+group failed three items and every group reported by 03:23 passed, electrical among them (no slew, capacitance or
+fanout miss; the parameter set's wire no longer crosses the die):
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed, 414 s
+           fail setup/func/SS: -0.011714 ns (at least 0), series/lanes_owned$_DFF_P_/QN to work_banks.g_bank[2].bank/macro/wmask_in[0]; 36 of 27304 endpoints miss, by 0.1427 ns in all
+           fail hold/func/FF: -0.000666 ns (at least 0), rate_unit/entry_real[15]$_DFF_P_/QN to reciprocal_unit/g_stage[4].divisor_in[12]$_DFF_P_/SI; 1 of 27299 endpoints miss, by 0.000666 ns in all
+           fail hold/shift/FF: -0.000666 ns (at least 0), rate_unit/entry_real[15]$_DFF_P_/QN to reciprocal_unit/g_stage[4].divisor_in[12]$_DFF_P_/SI; 1 of 27292 endpoints miss, by 0.000666 ns in all
+
+The setup misses are the series' lane ownership register into the write mask of working bank 2, a macro input with
+50 ps of setup; the ``rsp_ready`` and reset paths of release-6 and eco-4 no longer appear. The hold miss is a scan
+link from the rate unit into the reciprocal unit with no cell between the two flops, which a threshold swap cannot
+slow; the ECO stage's hold step had left 13 such endpoints under its 4 ps target.
