@@ -61,9 +61,13 @@ on the extracted parasitics with both corners loaded:
 Sign-off
 --------
 
-``signoff run signoff/kellswater_gre.toml -j 11 --out build/signoff/full --record`` began at about 03:13. Its slack
-group failed three items and every group reported by 03:23 passed, electrical among them (no slew, capacitance or
-fanout miss; the parameter set's wire no longer crosses the die):
+``signoff run signoff/kellswater_gre.toml -j 11 --out build/signoff/full --record`` began at about 03:13 and gave
+**SIGNOFF FAIL**, 27 checks passed, slack failed, and frozen, antenna, rebuilt, levels, faults and record not
+applicable. ``make signoff`` ended with status 2 after 3 hours 20.0 minutes at a peak of 41.0 GB (``/usr/bin/time``).
+Figures: 124,710 cells at synthesis, cell area 17,541 um2, wire 789,130 um, power 89.575 mW, setup -11.7 ps, hold
+-0.7 ps, group lane cycles 720. Electrical passed (no slew, capacitance or fanout miss; the parameter set's wire
+no longer crosses the die), as did DRC, LVS, routing, IR, equivalence, RTL comparison, gate simulation, bench,
+coverage and mutants:
 
 .. code-block:: text
 
@@ -76,3 +80,14 @@ The setup misses are the series' lane ownership register into the write mask of 
 50 ps of setup; the ``rsp_ready`` and reset paths of release-6 and eco-4 no longer appear. The hold miss is a scan
 link from the rate unit into the reciprocal unit with no cell between the two flops, which a threshold swap cannot
 slow; the ECO stage's hold step had left 13 such endpoints under its 4 ps target.
+
+Own checks (``build/signoff/own_checks.log``): scan shift of the 8 chains passed (1,936 bits, 18,855 ns), the
+four-state reset run passed, SLVT 18.5% (limit 35%), the floorplan and scan targets passed, the clock report passed
+(``clk`` at SS: insertion 369.3 ps mean, skew 110.0 ps, port window -22.7 / +20.3 ps against 30 ps; at FF -13.1 /
++9.7 ps), and no exception reaches a lane accumulator. The region share failed for one unit: ``reciprocal_unit``
+has 89.0% of its 4,180 cells inside the gather region (target 90%); every other unit of over 1,000 cells has 97.3
+to 100%. ``signoff run --release`` and ``make handoff`` were not run, since sign-off failed.
+
+Against release-6: the setup miss moved from ``rsp_ready`` into the response queue (-7.2 ps, 14 endpoints) to the
+series' ``lanes_owned`` into working bank 2's write mask (-11.7 ps, 36 endpoints); the slew miss is gone; hold went
+from +3.3 ps to -0.7 ps on one scan link; wire from 824,061 to 789,130 um and power from 90.554 to 89.575 mW.

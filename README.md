@@ -40,8 +40,10 @@ synchronizer and its selects are placed at the inner corner of the L, and the pa
 edge beside the request unit that reads it. The release runs `rel-7` and `rel-8` of the first of these commits were
 stopped before routing (runs/rel_7.rst). The release run `rel-9` of commit 0322d75 (runs/rel_9.rst) closed the
 global-route stage at +7.5 ps of setup with no slew miss and routed clean in 2 hours 33 minutes from an empty build
-folder, but its routed extraction read -75.9 ps, and the ECO stage's threshold swaps left -11.7 ps of setup and
--0.7 ps of hold in its own timing. The signed-off release is still release 1.1.
+folder, and `make signoff` ended after 3 hours 20 minutes with **SIGNOFF FAIL**, 27 checks passed and slack failed:
+setup -11.7 ps at SS on 36 endpoints (the series' lane ownership into working bank 2's write mask) and hold -0.7 ps
+at FF on one scan link. The slew and `rsp_ready` misses of release-6 are gone. Its own checks passed except the
+region share of the reciprocal unit (89.0% against 90%). The signed-off release is still release 1.1.
 
 **Release 1.1 is commit 5005662**, which records run `release-2`: one `make signoff` from a clean checkout with an
 empty build folder at the pinned thread counts (runs/release_2.rst). Its stages ran from commit 08a5b20 up to the
