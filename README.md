@@ -106,11 +106,10 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
   ci-3, `.ci/run` from a fresh checkout with an empty HOME) and 22.5 on the one before (ci-2); runs/ci_time.rst.
   Synthesis, which is the release flow's and single-threaded, is about half of it (11.4 minutes in release-6).
 - `make signoff` took 3 hours 11 minutes in release-2 and 2 hours 50 minutes in release-4, on the machine of
-  that time, and 6 hours 8.5 minutes on the one before (release-1). On the present machine the stages up to
-  global route alone took 3 hours 1 minute in release-6 (synthesis 11.4, placement 47.1, tree 31.5, global
-  route 84.1 minutes), and from detailed routing to the end of sign-off 4 hours 12 minutes (detailed routing
-  2 hours 27 minutes, sign-off 45 minutes), about 7 hours 15 minutes in all. A release run there does not fit one
-  six-hour session, and release-6 was continued across two.
+  that time, 6 hours 8.5 minutes on the one before (release-1), and about 7 hours 15 minutes on the machine of
+  release-6, which was continued across two sessions. On the present machine it took 3 hours 20 minutes from an
+  empty build folder (rel-9: synthesis 4.9, placement 22.2, tree 17.3, global route 46.6 and detailed routing
+  56.9 minutes; runs/rel_9.rst).
 - The kit's ICG Liberty drops the rising CLK to GCLK arc in OpenSTA while the test enable is 1, so in `shift` the
   registers behind the clock gates are untimed wherever the stock SEQ libraries are read. The hand-off now reads
   corrected copies and matches the sign-off (+26.0 and +4.0 ps of hold at SS and FF on release-2's database), but
