@@ -94,6 +94,12 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 
 ## Listed misses and weaknesses
 
+- Release run rel-9 (runs/rel_9.rst) misses setup by 11.7 ps on 36 endpoints, the series' lane ownership register
+  into working bank 2's write mask, and hold by 0.7 ps on one scan link from the rate unit into the reciprocal unit,
+  which has no cell between its two flops for the ECO stage to slow. Its routed extraction read about 80 ps worse
+  than its global-route stage (+7.5 to -75.9 ps), as in release-6, so the global-route stage's repair does not see
+  how far the routed design is from closure. Its reciprocal unit had 89.0% of its cells inside its region, against
+  the target of 90%.
 - An ECO that adds cells cannot be routed on this machine: a detailed route of the whole block in ECO mode ran out
   of the 47 GB (run eco-1). The ECO stage is therefore threshold swaps only, and fixes that need cells are made in
   the flow before routing.
