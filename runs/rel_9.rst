@@ -91,3 +91,7 @@ to 100%. ``signoff run --release`` and ``make handoff`` were not run, since sign
 Against release-6: the setup miss moved from ``rsp_ready`` into the response queue (-7.2 ps, 14 endpoints) to the
 series' ``lanes_owned`` into working bank 2's write mask (-11.7 ps, 36 endpoints); the slew miss is gone; hold went
 from +3.3 ps to -0.7 ps on one scan link; wire from 824,061 to 789,130 um and power from 90.554 to 89.575 mW.
+
+``runs/rel_9_units.png`` is the final database of the ECO stage drawn by unit (``scripts/unit_picture.py``). The
+reciprocal unit (cyan) fills the gather region's strip beside the Gram store and the channel between its two
+macros, and its cells outside the region lie along the region's east edge by the Gram store.
