@@ -93,5 +93,5 @@ series' ``lanes_owned`` into working bank 2's write mask (-11.7 ps, 36 endpoints
 from +3.3 ps to -0.7 ps on one scan link; wire from 824,061 to 789,130 um and power from 90.554 to 89.575 mW.
 
 ``runs/rel_9_units.png`` is the final database of the ECO stage drawn by unit (``scripts/unit_picture.py``). The
-reciprocal unit (cyan) fills the gather region's strip beside the Gram store and the channel between its two
-macros, and its cells outside the region lie along the region's east edge by the Gram store.
+reciprocal unit (cyan) lies in the gather region's strip beside the Gram store and in the channel between its two
+macros; where its 460 cells outside the region lie was not measured.
