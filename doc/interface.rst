@@ -321,7 +321,7 @@ unmapped address, complete with ``pslverr`` = 1 and have no effect, and a read t
      - RW
      - 0x0000_0001
      - Writing any value copies the staging registers to the committed set and sends it to ``clk``. Bit [0]
-       reads 1 while a transfer is in progress or queued.
+       reads 1 while a transfer is in progress or queued, from the access right after the write on.
    * - 0x014
      - LAMBDA_C
      - RO
@@ -343,7 +343,7 @@ unmapped address, complete with ``pslverr`` = 1 and have no effect, and a read t
      - 0x0000_0400
      - [0] pool valid, [2:1] pool count, [3] build pending or running, [4] ``clk`` side holds a parameter set,
        [15:8] LANES. While a later load waits for its build or is being built, [0] stays 1 with the old count,
-       and [3] is 1.
+       and [3] is 1. A read near the end of a build shows the state before it or after it, never a mix.
    * - 0x024
      - ERROR
      - W1C
@@ -455,13 +455,14 @@ ports follow from the next edge.
        load is discarded with a TLAST error. The whole load must be sent again.
    * - ``presetn`` alone, in mid-traffic
      - ``pready`` is low until the reset ends. The staging and committed registers return to the defaults and
-       ERROR is cleared. The ``clk`` side keeps scoring with its set in use until the defaults arrive. A transfer
-       that was in progress either completes with the set it started with or is dropped, and the defaults follow
-       in either case.
+       ERROR is cleared. The ``clk`` side drops its set in use within four ``clk`` cycles of the first ``pclk``
+       edge of the logic reset, so ``req_ready`` is low from then until the defaults have arrived. Groups accepted
+       before keep their set. A transfer that was in progress is dropped, and the defaults follow.
    * - end of ``presetn``
      - ``pready`` is high in the first cycle, and an access that starts then behaves normally. The defaults are sent
        as a commit, and COMMIT reads 1 until they have arrived. An access whose setup phase fell within the reset
-       waits with ``pready`` low and then completes normally when ``pready`` rises.
+       waits with ``pready`` low and then completes normally when ``pready`` rises. An access whose setup or
+       access phase meets an edge of the logic reset completes with the registers as they are after the reset.
    * - ``presetn`` alone, then ``rst_n`` alone (review R6)
      - After ``presetn`` the defaults become the set in use once COMMIT reads 0. After ``rst_n`` the ``clk`` side
        asks again and receives the defaults, which are the committed set, before ``req_ready`` can rise. No set
@@ -469,6 +470,8 @@ ports follow from the next edge.
    * - both resets, released in either order (review R6)
      - Each domain behaves as above. Whichever ends last, a single transfer of the defaults serves both the request
        of the ``clk`` side and the commit at the end of ``presetn``, and no transfer is seen twice or torn.
+       ``req_ready`` stays low while ``presetn`` is held, also at power-up, whatever state the ``pclk`` logic
+       powers up in.
    * - ``rst_n`` during a parameter transfer
      - The ``clk`` side ends up with a whole set, either the held set of that transfer or the committed set of a new
        transfer, which its request after the reset starts.

@@ -144,7 +144,7 @@ the group::
    S     = max over i of Gm[u_i][u_i], plus lamA0
    t     = smallest t ≥ 0 with R(S, t) ≤ 32767               (0 to 18)
    lamA  = R(lamA0, t)
-   sig2R = min(R(SIGMA2, e_pool + t - 8), 2^24 - 1)         (8 fraction bits, exact left shift when e_pool + t < 8)
+   sig2R = R(SIGMA2, e_pool + t - 8)                        up to 40 bits (8 fraction bits, exact left shift when e_pool + t < 8)
    P     = POWER
 
 Because R is monotonic, lamA and every a_i of the gather are at most R(S, t) ≤ 32767, so the regularized diagonal
@@ -152,6 +152,11 @@ never saturates. A stored diagonal is at most 16384, so t > 0 only when lamA0 is
 leaves R(S, t) at 16384 or more, and every a_i, which is at least lamA, stays above about 2^13. S is below
 2^32 + 2^14, which bounds t at 18. Because lamA0 is below 2^(32 - e_pool) + 1, ``e_pool + t`` is at most 19 when
 t > 0 and at most 24 otherwise, so the shift of σ² keeps its range of -8 to 16.
+
+sig2R is not clamped, and it needs 40 bits at e_pool + t = 0. A noise of more than 2^16 units of the group is a normal
+operating point at large P. On a pool of orthogonal users with diagonals of 268,173,376 (e_pool = 14), LAMBDA
+0x0100_0100, SIGMA2 0xFFFF_FFFF and POWER 0xFFFF give sig2R = 2^26 and 1046 on every layer, which is
+log2(1 + P·d/σ²) = 4.086 b/s/Hz. A clamp at 2^24 - 1 gave 1541 there, the rate of a noise four times smaller.
 
 A, λ and σ² of the group are all in units of 2^(e_pool + t), and Z in the inverse unit. The rate unit forms only
 products such as λz, λ²c and σ²z that do not depend on the unit, so it needs no knowledge of t. With t = 0 the
@@ -288,7 +293,7 @@ The rate unit then takes these steps for each layer. Quantities marked Q.24 carr
    * - n
      - ``R(sig2R · dn, f - 16)``
      - 2^40 - 1
-     - noise, Q.24
+     - noise, Q.24 (see below)
    * - Nu
      - ``R(P · (s + l), 8) + n``
      - 2^44 - 1
@@ -302,7 +307,11 @@ The rate unit then takes these steps for each layer. Quantities marked Q.24 carr
      - 4095, with SAT
      - rate, Q4.8
 
-The sum is ``r_0 + ... + r_7`` without rounding (Q7.8, at most 32760). Since rounding and saturation are monotonic,
+The sum is ``r_0 + ... + r_7`` without rounding (Q7.8, at most 32760).
+
+The clamp of n acts only where the noise is more than 2^16 times the signal's scale. A layer without NEG has
+alpha ≥ 0 and so s ≤ 2^24, which bounds ``P · s`` by 2^32 in Q.24. With n at 2^40 - 1 the rate is then at most
+log2(1 + 2^-8), 1.44 units of Q4.8, so the clamp moves a rate by at most one unit after rounding. Since rounding and saturation are monotonic,
 ``Nu ≥ De`` and the log difference is never negative.
 
 The logarithm takes ``1 ≤ x < 2^44`` and returns log2(x) with 16 fraction bits::
@@ -711,7 +720,11 @@ from staging. A transfer takes a held copy of the committed set when it starts a
 four-phase request and acknowledge, so a later COMMIT cannot change the data while the ``clk`` side captures it
 (review R15). The ``clk`` side raises a level request for the set after a reset of its domain. A status snapshot
 (pool valid, pool count, build busy, set valid, groups delivered, error event) returns to ``pclk`` by a second
-handshake, repeated continuously.
+handshake, repeated continuously. The ``clk`` side drops its set and asks again whenever it sees the ``pclk`` logic
+in reset, through a level that the ``pclk`` side raises one edge after its logic reset ends, and takes no set while
+that level is low. Until its first reset the ``pclk`` side runs from its power-up state and may answer a request
+with a set that was never committed. Because the pin is low at power-up, the ``pclk`` reset follows within a few
+``pclk`` cycles, and that set is dropped long before a pool can be built.
 
 Scan chains (SCAN_CHAINS = 8) are stitched by location after placement. Each chain lies in one clock domain, and
 none ends on the first stage of a synchronizer. The RTL leaves ``scan_in`` unused and drives ``scan_out`` to 0.
@@ -1144,3 +1157,30 @@ Changes after the freeze:
        leaf, whose scan inputs come straight from the neighbouring entry. ``rsp_ready`` now reaches the 128 head
        registers, the count, the two indices and ``response_taken``. The bench gives the same figures (281, 266 to
        278, 180 and 9,236 cycles), and the mutant draw of this RTL left the same three survivors
+   * - ``gre_gather``, ``gre_series``, ``gre_rate``
+     - sig2R is carried at 40 bits without the clamp at 2^24 - 1, and the product of the rate unit's first
+       multiplier is kept at 55 bits. Results where the clamp did not act are unchanged, bit for bit
+     - on a pool of orthogonal users at POWER 0xFFFF and SIGMA2 0xFFFF_FFFF every layer read 1541 where
+       log2(1 + SINR) gives 1046, without a flag, because the clamp cut the noise by four. Rates on Gaussian pools
+       at POWER 0xFFFF were 0.7 to 2.6 b/s/Hz too high. Test ``high_power`` of ``tb/interface_checks_tb.sv``
+   * - ``gre_param_sync``
+     - COMMIT[0] also reads 1 in the cycle after a COMMIT write, while the commit request waits for the transfer
+       to start
+     - a read of COMMIT set up at the edge after a COMMIT write returned 0, so software polling for the end of a
+       transfer stopped before the set had left ``pclk``. Test ``commit_poll``
+   * - ``gre_apb_regs``
+     - an access whose read data is registered at an edge of the logic reset takes the registers' values after
+       the reset
+     - a read of POWER set up at the single edge of a 1.6-period ``presetn`` pulse returned the value written
+       before the reset, and a read of COMMIT there returned 0. Test ``short_apb_reset``
+   * - ``gre_request``
+     - STATUS[3] (build pending or running) includes the cycle in which the build reports its end
+     - for one snapshot STATUS[3:0] read 0x0 after a first build (no pool and no build) and 0x3 before 0x5 after
+       a second, because the pool valid and count step one edge after the build clears its busy flag. Test
+       ``status_build_end``
+   * - ``gre_param_sync``
+     - the ``clk`` side drops its set and asks again while it sees the ``pclk`` logic in reset, and takes no set
+       meanwhile
+     - with ``rst_n`` released early and ``presetn`` held, the ``clk`` side took a set that the ``pclk`` side sent
+       from before its reset, and groups accepted while ``presetn`` was still low were scored with it instead of
+       the defaults. Test ``power_up``

@@ -157,7 +157,7 @@ def group_shift(stored, users, lamA0):
 
 
 def sigma2_mantissa(sigma2_raw, e_pool, t):
-    return saturate_unsigned(R(sigma2_raw, e_pool + t - 8), 24)
+    return R(sigma2_raw, e_pool + t - 8)
 
 
 # gather
@@ -483,7 +483,7 @@ def print_trace(case, index):
     print(f"lamA0  {number(g.lamA0, 33)}")
     print(f"t      {number(g.t, 5)}")
     print(f"lamA   {number(g.lamA, 15)}")
-    print(f"sig2R  {number(g.sig2R, 24)}")
+    print(f"sig2R  {number(g.sig2R, 40)}")
     print_matrix("A", g.A, "mantissa units")
     print(f"a_i    {g.a}")
     print(f"bo     {number(g.bo, 4)}")

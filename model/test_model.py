@@ -198,3 +198,54 @@ def test_alpha_stays_inside_its_clamp(kind, seed):
         for k, layer in enumerate(group.layers):
             assert abs(layer.alpha) < (1 << 27) - 1, (users, lambda_raw, k)
             assert group.lamA == 0 or group.zr[k] == 0 or group.fZ >= -3, (users, lambda_raw, k, group.fZ)
+
+
+# noise at large P
+
+def beam_pool():
+    channel = []
+    for user in range(gre.USERS):
+        angle = [2 * math.pi * 2 * user * m / gre.ANTENNAS for m in range(gre.ANTENNAS)]
+        channel.append([(round(2047 * math.cos(a)), round(2047 * math.sin(a))) for a in angle])
+    return channel
+
+
+# orthogonal users, so each layer is log2(1 + P d / sigma2) whatever lambda is. A clamp of sig2R at
+# 2^24 - 1 gave 1541 on every layer at SIGMA2 0xFFFF_FFFF.
+@pytest.mark.parametrize("sigma2_raw, expected", [(0xFFFF_FFFF, 1046), (0x3FFF_FFFF, 1541)])
+def test_noise_is_not_clamped_at_large_power(sigma2_raw, expected):
+    channel = beam_pool()
+    pool = gre.build_pool(channel)
+    assert pool.e_pool == 14
+    group = gre.evaluate_group(pool, list(range(gre.GROUP_USERS)), 0, 0x0100_0100, sigma2_raw, 0xFFFF)
+    assert group.sig2R >= 1 << 24
+    assert not any(group.flags.values())
+    for user, rate in enumerate(group.rates):
+        sinr = 0xFFFF / 256 * pool.gram[user][user][0] / sigma2_raw
+        assert abs(rate - 256 * math.log2(1 + sinr)) <= 1.0
+        assert rate == expected
+
+
+# Gaussian pools from -30 to 30 dB a layer, with lambda = 0 and lambda = sigma2 / P, against the float series
+@pytest.mark.parametrize("power", [0xFFFF, 0x4000, 0x0100])
+def test_unflagged_rates_follow_the_series_at_any_noise(power):
+    rng = random.Random(power)
+    worst = 0.0
+    for _ in range(12):
+        amplitude = rng.choice([30, 300, 2047, 20000])
+        channel = [[(round(rng.gauss(0, amplitude)), round(rng.gauss(0, amplitude))) for _ in range(gre.ANTENNAS)]
+                   for _ in range(gre.USERS)]
+        channel = [[(max(-32768, min(32767, i)), max(-32768, min(32767, q))) for i, q in user] for user in channel]
+        pool = gre.build_pool(channel)
+        users = rng.sample(range(gre.USERS), gre.GROUP_USERS)
+        diagonal = np.mean([pool.gram[u][u][0] for u in users])
+        for snr_db in (-30, -10, -4, 0, 10, 30):
+            sigma2_raw = int(min((1 << 32) - 1, power / 256 * diagonal / 10 ** (snr_db / 10)))
+            for lambda_raw in (0, min((1 << 32) - 1, sigma2_raw * 256 // power)):
+                group = gre.evaluate_group(pool, users, 0, lambda_raw, sigma2_raw, power)
+                if any(group.flags.values()):
+                    continue
+                _, series = float_reference.group_rates(channel, users, lambda_raw, sigma2_raw, power)
+                for k in range(gre.GROUP_USERS):
+                    worst = max(worst, abs(group.rates[k] / 256 - series[k]))
+    assert worst <= 3 / 256, f"{worst:.4f} b/s/Hz"

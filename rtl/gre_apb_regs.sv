@@ -29,6 +29,7 @@ module gre_apb_regs (
   logic mapped;
   logic writable;
   logic [31:0] read_value;
+  logic [31:0] reset_value;
   logic [31:0] staged_lambda;
   logic [31:0] staged_sigma2;
   logic [15:0] staged_power;
@@ -99,10 +100,26 @@ module gre_apb_regs (
     endcase
   end
 
+  // registers after the logic reset
+  always_comb begin
+    reset_value = '0;
+    case (address)
+      REG_ID: reset_value = ID_VALUE;
+      REG_LAMBDA, REG_LAMBDA_C: reset_value = LAMBDA_DEFAULT;
+      REG_SIGMA2, REG_SIGMA2_C: reset_value = SIGMA2_DEFAULT;
+      REG_POWER, REG_POWER_C: reset_value = {16'd0, POWER_DEFAULT};
+      REG_COMMIT: reset_value = 32'd1;
+      REG_STATUS: reset_value = {16'd0, 8'(LANES), 8'd0};
+      default: reset_value = '0;
+    endcase
+  end
+
   // read data and error are registered in every cycle of a transfer, so an access that waits
-  // through the end of presetn with pready low still completes with the right data
+  // through the end of presetn with pready low still completes with the right data. at an edge
+  // of the logic reset the registers still show their old values, so the values after the reset
+  // are taken instead.
   always_ff @(posedge pclk) begin
-    prdata <= (psel && !pwrite && mapped) ? read_value : 32'd0;
+    prdata <= (psel && !pwrite && mapped) ? (presetn ? read_value : reset_value) : 32'd0;
     pslverr <= psel && (pwrite ? !writable : !mapped);
   end
 

@@ -29,7 +29,7 @@ module gre_gather (
   output logic context_dup,
   output logic [7:0] context_tag,
   output logic [14:0] context_lambda,
-  output logic [23:0] context_sigma2,
+  output logic [39:0] context_sigma2,
   output logic [15:0] context_power,
   output logic [1:0] context_pool,
   output logic active
@@ -318,9 +318,9 @@ module gre_gather (
   logic [33:0] lambda_half;
   logic signed [6:0] sigma2_shift;
   logic [32:0] sigma2_half;
-  logic [40:0] sigma2_shifted;
+  logic [39:0] sigma2_shifted;
 
-  assign sigma2_shifted = (sigma2_shift > 7'sd0) ? 41'(sigma2_half >> sigma2_shift) : 41'(sigma2_half) << (-sigma2_shift);
+  assign sigma2_shifted = (sigma2_shift > 7'sd0) ? 40'(sigma2_half >> sigma2_shift) : 40'(sigma2_half) << (-sigma2_shift);
 
   always_ff @(posedge clk) begin
     if (scale_step[0]) begin
@@ -343,7 +343,7 @@ module gre_gather (
       sigma2_half <= (sigma2_shift > 7'sd0) ? 33'(sigma2_raw) + (33'd1 << (sigma2_shift - 7'sd1)) : 33'(sigma2_raw);
     end
     if (scale_step[4]) begin
-      context_sigma2 <= sigma2_shifted > 41'hFF_FFFF ? 24'hFF_FFFF : sigma2_shifted[23:0];
+      context_sigma2 <= sigma2_shifted;
     end
   end
 

@@ -56,7 +56,7 @@ module gre_param_sync (
 
   assign param_idle = !param_request && !param_acknowledge_pclk;
   assign param_start = param_idle && (commit_pending || commit_request || want_pclk);
-  assign commit_busy = commit_pending || param_request || param_acknowledge_pclk;
+  assign commit_busy = commit_request || commit_pending || param_request || param_acknowledge_pclk;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
@@ -81,8 +81,19 @@ module gre_param_sync (
     end
   end
 
+  // pclk side out of reset
+  logic pclk_running;
+  logic pclk_running_clk;
+  logic param_take;
+
+  always_ff @(posedge pclk) begin
+    pclk_running <= presetn;
+  end
+
   // parameter set, clk side
-  // after its own reset the clk side asks for the committed set and has none until it arrives
+  // after its own reset the clk side asks for the committed set and has none until it arrives.
+  // it also drops its set and asks again whenever it sees the pclk side in reset, and takes no set
+  // meanwhile, because before its first reset the pclk side can answer from its power-up state.
   gre_sync u_param_request_sync (
     .clk(clk),
     .rst_n(rst_n),
@@ -90,22 +101,37 @@ module gre_param_sync (
     .sync_out(param_request_clk)
   );
 
+  gre_sync u_pclk_running_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .async_in(pclk_running),
+    .sync_out(pclk_running_clk)
+  );
+
+  assign param_take = pclk_running_clk && param_request_clk && !param_acknowledge;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       param_acknowledge <= 1'b0;
       set_valid <= 1'b0;
       want <= 1'b1;
-    end else if (param_request_clk && !param_acknowledge) begin
-      param_acknowledge <= 1'b1;
-      set_valid <= 1'b1;
-      want <= 1'b0;
-    end else if (!param_request_clk && param_acknowledge) begin
-      param_acknowledge <= 1'b0;
+    end else begin
+      if (!pclk_running_clk) begin
+        set_valid <= 1'b0;
+        want <= 1'b1;
+      end
+      if (param_take) begin
+        param_acknowledge <= 1'b1;
+        set_valid <= 1'b1;
+        want <= 1'b0;
+      end else if (!param_request_clk && param_acknowledge) begin
+        param_acknowledge <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && param_request_clk && !param_acknowledge) begin
+    if (rst_n && param_take) begin
       set_lambda <= held_lambda;
       set_sigma2 <= held_sigma2;
       set_power <= held_power;

@@ -6,7 +6,7 @@ module gre_rate
   input  logic scan_en,
   input  logic group_start,
   input  logic [14:0] group_lambda,
-  input  logic [23:0] group_sigma2,
+  input  logic [39:0] group_sigma2,
   input  logic [15:0] group_power,
   input  logic signed [7:0] group_fz,
   input  logic [7:0] group_tag,
@@ -253,7 +253,7 @@ module gre_rate
   // group parameters
   logic signed [7:0] fz;
   logic [14:0] lambda;
-  logic [23:0] sigma2;
+  logic [39:0] sigma2;
   logic [15:0] power;
   logic [7:0] tag;
   logic [1:0] pool;
@@ -534,9 +534,9 @@ module gre_rate
   logic [39:0] right_a;
   logic [63:0] constant_a;
   logic [127:0] rows_a;
-  logic [49:0] sum_a;
-  logic [49:0] carry_a;
-  logic [49:0] product_a;
+  logic [54:0] sum_a;
+  logic [54:0] carry_a;
+  logic [54:0] product_a;
   logic [40:0] window_a;
   logic overflow_a;
   logic [39:0] result_a;
@@ -544,7 +544,7 @@ module gre_rate
 
   always_comb begin
     left_a = {1'b0, lambda};
-    right_a = {16'b0, sigma2};
+    right_a = sigma2;
     constant_a = {36'b0, round_column};
     if (stage_valid[6]) begin
       left_a = {1'b0, noise_difference};
@@ -560,20 +560,20 @@ module gre_rate
   end
 
   always_ff @(posedge gated_clk) begin
-    sum_a <= rows_a[49:0];
-    carry_a <= rows_a[113:64];
+    sum_a <= rows_a[54:0];
+    carry_a <= rows_a[118:64];
     product_a <= sum_a + carry_a;
   end
 
   always_comb begin
     logic [5:0] shift;
     logic [6:0] edge_position;
-    logic [84:0] extended;
+    logic [89:0] extended;
     shift = stage_valid[8] ? shift_noise : shift_column;
     edge_position = stage_valid[8] ? {1'b0, edge_noise} : edge_column;
     extended = {product_a, 35'b0};
     window_a = 41'(extended >> shift);
-    overflow_a = |(product_a & ({50{1'b1}} << edge_position));
+    overflow_a = |(product_a & ({55{1'b1}} << edge_position));
   end
 
   always_ff @(posedge gated_clk) begin

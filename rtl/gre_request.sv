@@ -56,7 +56,7 @@ module gre_request (
   assign start_now = load_pending && !build_start && !build_busy && in_flight == '0;
   assign pool_valid_next = pool_valid || build_done;
   assign waiting_next = load_pending || load_done || build_start || build_busy;
-  assign build_waiting = load_pending || build_start || build_busy;
+  assign build_waiting = load_pending || build_start || build_busy || build_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -12,7 +12,7 @@ module gre_series
   input  logic context_dup,
   input  logic [7:0] context_tag,
   input  logic [14:0] context_lambda,
-  input  logic [23:0] context_sigma2,
+  input  logic [39:0] context_sigma2,
   input  logic [15:0] context_power,
   input  logic [1:0] context_pool,
   input  logic [7:0][14:0] reciprocal,
@@ -41,7 +41,7 @@ module gre_series
   input  logic [LANES-1:0][LANE_TAG_WIDTH-1:0] lane_out_tag,
   output logic group_start,
   output logic [14:0] group_lambda,
-  output logic [23:0] group_sigma2,
+  output logic [39:0] group_sigma2,
   output logic [15:0] group_power,
   output logic signed [7:0] group_fz,
   output logic [7:0] group_tag,
@@ -89,7 +89,7 @@ module gre_series
   logic overflow;
   logic [7:0] tag;
   logic [14:0] lambda;
-  logic [23:0] sigma2;
+  logic [39:0] sigma2;
   logic [15:0] power;
   logic [1:0] pool;
   logic [1:0] step;

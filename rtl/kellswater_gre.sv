@@ -337,7 +337,7 @@ module kellswater_gre
   logic context_dup;
   logic [7:0] context_tag;
   logic [14:0] context_lambda;
-  logic [23:0] context_sigma2;
+  logic [39:0] context_sigma2;
   logic [15:0] context_power;
   logic [1:0] context_pool;
   logic reciprocal_ready;
@@ -410,7 +410,7 @@ module kellswater_gre
   logic [3:0][63:0] bank_read_data;
   logic group_start;
   logic [14:0] rate_lambda;
-  logic [23:0] rate_sigma2;
+  logic [39:0] rate_sigma2;
   logic [15:0] rate_power;
   logic signed [7:0] rate_fz;
   logic [7:0] rate_tag;

@@ -79,6 +79,11 @@ from = ["param_sync.param_acknowledge$*", "param_sync.want$*", "param_sync.statu
 reason = "acknowledge, set request and status request levels, from clk into the two-flop synchronizers of pclk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["param_sync.pclk_running$*"]
+reason = "the pclk side's out-of-reset level, from pclk into a two-flop synchronizer of clk, on which the clk side drops its parameter set"
+
+[[crossing]]
 scheme = "qualified"
 from = ["param_sync.held_lambda*", "param_sync.held_sigma2*", "param_sync.held_power*"]
 reason = "the committed set is held in pclk while the request is up and is loaded in clk only on the synchronized request"
