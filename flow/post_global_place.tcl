@@ -88,3 +88,57 @@ utl::info FLW 1066 "clk reset synchronizer at the inner corner of the L: $flops 
 foreach inst [concat $selects $behind] {
   utl::info FLW 1067 "  [$inst getName] ([[$inst getMaster] getName])"
 }
+
+# write masks of the working banks as trees
+# Each bank's write mask is two nets of 32 macro pins, one for each half of the word. In run rel-9 the
+# repairs strung the pins of each net on a chain of up to ten buffers along the macro's pin edge, and the
+# setup miss of its sign-off (-11.7 ps at SS) ended at the tenth, work_banks.g_bank[2].bank/macro/wmask_in[0],
+# 296 ps after the mask's driver. Each net now gets a buffer for every eight pins, taken in order along the
+# edge and placed beside them, so that every pin is two stages from the driver. The repairs may still size
+# or buffer these nets.
+set mask_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set mask_buffers 0
+set mask_nets 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne "fakeregfile_64x64"} continue
+  if {![string match work_banks* [$macro getName]]} continue
+  set pins_of {}
+  foreach iterm [$macro getITerms] {
+    if {![string match wmask_in* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 1068 "[$macro getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend pins_of $net [list $iterm $x $y]
+  }
+  dict for {net pins} $pins_of {
+    incr mask_nets
+    set pins [lsort -integer -index 2 $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first 8} {
+      set group [lrange $pins $first [expr {$first + 7}]]
+      incr mask_buffers
+      set name "write_mask_buffer_$mask_buffers"
+      set buffer [odb::dbInst_create $block $mask_buffer $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
+      set sum_y 0
+      set min_x ""
+      foreach pin $group {
+        lassign $pin iterm x y
+        $iterm disconnect
+        $iterm connect $branch
+        set sum_y [expr {$sum_y + $y}]
+        set min_x [expr {$min_x eq "" ? $x : min($min_x, $x)}]
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      $buffer setLocation [expr {$min_x - round(2.0 * $dbu)}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      $buffer setSourceType TIMING
+    }
+  }
+}
+if {$mask_nets != 8} {
+  utl::error FLW 1069 "$mask_nets write mask nets on the working banks, where 8 were expected"
+}
+utl::info FLW 1069 "$mask_buffers write mask buffers on $mask_nets nets of the working banks"

@@ -57,12 +57,13 @@ if {$pass == 0} {
   utl::info FLW 962 [format "setup repair on the rerouted nets skipped: setup %.1f ps" $::grt_setup_first]
 }
 
-# input paths' endpoints under 10 ps of hold at FF, buffered
+# input paths' endpoints and scan inputs under 10 ps of hold at FF, buffered
 # This step inserts cells with insert_buffer, whose parasitics guard stops the stage (EST-0104) once a cell
 # has been swapped in the database outside the router's incremental watch, as the slew step below does:
 # in run release-6 the stage stopped so when this step came after it. It therefore runs first.
 source $::env(PROJECT_DIR)/flow/input_hold_pads.tcl
-utl::info FLW 975 "[pad_input_hold 10.0 60.0] buffers ahead of input paths' endpoints for hold"
+utl::info FLW 975 "[pad_hold input 10.0 60.0] buffers ahead of input paths' endpoints for hold"
+utl::info FLW 1121 "[pad_hold scan 10.0 60.0] buffers ahead of scan inputs for hold"
 
 # design rules again after the timing repair
 # The setup repair swaps thresholds and sizes after repair_design has run, and left 120 pins in the

@@ -8,7 +8,12 @@
 # capacitance went from under its 10% margin to 0.4% over the limit (work_banks.g_bank[0].write_mask[0],
 # 23.13 fF against 23.04). The ECO stage cannot mend either, since it changes no wire, so the last
 # repair before routing keeps margins of 30% on slew and 25% on capacitance.
-set ::env(SETUP_SLACK_MARGIN) 15
+# Setup on the extracted routes of run rel-9 read 10.9 ps below the global routes' at the median of the 228
+# endpoints that were among the 400 worst in both, 28.5 ps below at the tenth percentile and up to 115 ps
+# below on the broadcast of series/issue_pass into the lanes' operand registers, and the routed block
+# started its ECO stage at -75.9 ps where this stage had closed at +7.5 ps. The setup margin is therefore
+# 30 ps, and the ECO stage's threshold swaps cover the few paths beyond it.
+set ::env(SETUP_SLACK_MARGIN) 30
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 25
 

@@ -24,5 +24,5 @@ if {[delay_early_port_registers clk 15.0] > 0} {
 report_clock_tree $::env(REPORTS_DIR)/5_clock_tree_port_delays.rpt
 report_worst_slack -min -digits 1
 source $::env(PROJECT_DIR)/flow/input_hold_pads.tcl
-utl::info FLW 975 "[pad_input_hold 10.0 60.0] buffers ahead of input paths' endpoints for hold"
+utl::info FLW 975 "[pad_hold input 10.0 60.0] buffers ahead of input paths' endpoints for hold"
 report_worst_slack -min -digits 1
