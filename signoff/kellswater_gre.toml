@@ -114,6 +114,19 @@ plusargs = [
   "+test=apb"
 ]
 
+# faults found at the ports: a high noise at large POWER, COMMIT after a write, reads at a presetn edge,
+# STATUS at a build end and the parameter set at a reset of both domains
+[[extra_bench]]
+top = "interface_checks_tb"
+files = ["tb/interface_checks_tb.sv"]
+plusargs = [
+  "+test=high_power",
+  "+test=commit_poll",
+  "+test=short_apb_reset",
+  "+test=status_build_end",
+  "+test=power_up"
+]
+
 [[allow]]
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
