@@ -46,3 +46,4 @@ lane-bench,bench at 4/3/2 lanes,,,,,,,,,,,,lane_bench.rst
 rel-7,release run of 574d7f6 stopped after the global-route stage (116 min on the new machine): GRT setup -3.5 ps (set_lambda loop across the die) and one slew pin (param_sync.set_lambda[3] 341 ps); port window -14.1/+33.8 ps on global routes,,,,-0.0035,,0.0000,0,,,116,4.1,rel_7.rst
 rel-8,release run of 8f4b1f4 stopped in its tree stage when d6dafb6 superseded it,,,,,,,,,,55,,rel_7.rst
 rel-9,make signoff of 0322d75 from an empty build folder in 3 h 20 min (route 56.9 min; 39.1 GB in detailed routing); SIGNOFF FAIL on slack only: setup -11.7 ps (series lanes_owned into working bank 2 write mask; 36 endpoints) and hold -0.7 ps (one scan link); electrical passes; own checks pass except region share of reciprocal_unit (89.0%),124710,17541,,-0.0117,-0.1427,-0.0007,0,0,18.5,200,41.0,rel_9.rst
+rel-10,make signoff of 3d1d42e (RTL 6d70731) from an empty build folder in 4 h 45 min (global route 99.5 min with a 30 ps margin; route 82.0 min; 40.9 GB); SIGNOFF FAIL on slack and electrical: setup -26.8 ps (reciprocal unit; 18 endpoints) hold -0.6 ps (channel store 1 address) 2 capacitance pins (parameter set load path) 2 slew pins; own checks fail region share of reciprocal_unit (84.7%) and the port window (+39.0 ps),125780,17786,,-0.0268,-0.2598,-0.0006,0,0,18.5,285,42.9,rel_10.rst

@@ -61,8 +61,14 @@ else
        /^module / { name = $2; sub(/\(.*/, "", name); keep = (name in used) }
        keep { print }
        /^endmodule/ { keep = 0 }' "$work/cells.txt" "$work/liberty_cells.v" > "$work/cells.v"
+  # the ECO stage may swap a clock gate to another flavor, which behaves as the LVT one
   missing=""
   for master in $(cat "$work/cells.txt"); do
+    case "$master" in
+      ICGx1_ASAP7_75t_R|ICGx1_ASAP7_75t_SL)
+        sed "s/\bICGx1_ASAP7_75t_L\b/$master/" "$root/tb/models/ICGx1_ASAP7_75t_L.sv" >> "$work/cells.v"
+        ;;
+    esac
     if ! grep -q "^module $master\b" "$work/cells.v" && [ ! -f "$root/tb/models/$master.sv" ]; then
       missing="$missing $master"
     fi

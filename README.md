@@ -50,7 +50,13 @@ global-route stage at +7.5 ps of setup with no slew miss and routed clean in 2 h
 folder, and `make signoff` ended after 3 hours 20 minutes with **SIGNOFF FAIL**, 27 checks passed and slack failed:
 setup -11.7 ps at SS on 36 endpoints (the series' lane ownership into working bank 2's write mask) and hold -0.7 ps
 at FF on one scan link. The slew and `rsp_ready` misses of release-6 are gone. Its own checks passed except the
-region share of the reciprocal unit (89.0% against 90%). The signed-off release is still release 1.1.
+region share of the reciprocal unit (89.0% against 90%). The release run `rel-10` of commit 3d1d42e (runs/rel_10.rst)
+is the first layout of the RTL change 6d70731, with write mask trees, scan-link hold pads and a 30 ps setup margin
+at global route. `make signoff` gave **SIGNOFF FAIL**: setup -26.8 ps at SS on 18 endpoints inside the reciprocal
+unit, hold -0.6 ps at FF on two address pins of channel store 1, and electrical misses on the parameter set's load
+path (28.6 fF against 23.04 fF) and two wires (0.325 ns against 0.32 ns). The write mask and scan-link misses of
+rel-9 are gone. The signed-off release is still release 1.1, which is of the RTL before 6d70731; no layout of the
+present RTL is signed off.
 
 **Release 1.1 is commit 5005662**, which records run `release-2`: one `make signoff` from a clean checkout with an
 empty build folder at the pinned thread counts (runs/release_2.rst). Its stages ran from commit 08a5b20 up to the
@@ -101,6 +107,12 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 
 ## Listed misses and weaknesses
 
+- Release run rel-10 (runs/rel_10.rst), the layout of the present RTL, misses setup by 26.8 ps inside the reciprocal
+  unit, hold by 0.6 ps on two address pins of channel store 1, capacitance on two AOI21x1 cells of the parameter
+  set's load path (28.6 and 26.0 fF against 23.04 fF) and slew on two wires (0.325 ns against 0.32 ns). The gather
+  grew by 487 cells with the 40-bit noise path, and the reciprocal unit, which shares its region, fell to 85.0% inside
+  it at placement. The global-route stage's 30 ps setup margin doubled that stage (99.5 minutes) and it still ended
+  at -18.5 ps. These stand in signoff/pending.
 - σ² keeps 8 fraction bits in units of the group (specification, Parameters), so at POWER below 0x0100 with a small
   σ² it is rounded coarsely: on Gaussian pools at POWER 0x0001 and 30 dB a layer, unflagged rates were up to
   0.09 b/s/Hz (23 units of Q4.8) from the floating-point series, against at most 0.003 b/s/Hz at POWER 0x0100 and
