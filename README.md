@@ -145,7 +145,8 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
   that time, 6 hours 8.5 minutes on the one before (release-1), and about 7 hours 15 minutes on the machine of
   release-6, which was continued across two sessions. On the present machine it took 3 hours 20 minutes from an
   empty build folder (rel-9: synthesis 4.9, placement 22.2, tree 17.3, global route 46.6 and detailed routing
-  56.9 minutes; runs/rel_9.rst).
+  56.9 minutes; runs/rel_9.rst), and 4 hours 45 minutes in rel-10, whose global-route stage took 99.5 minutes
+  with a 30 ps setup margin and detailed routing 82.0 minutes (runs/rel_10.rst).
 - The kit's ICG Liberty drops the rising CLK to GCLK arc in OpenSTA while the test enable is 1, so in `shift` the
   registers behind the clock gates are untimed wherever the stock SEQ libraries are read. The hand-off now reads
   corrected copies and matches the sign-off (+26.0 and +4.0 ps of hold at SS and FF on release-2's database), but
