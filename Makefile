@@ -61,11 +61,14 @@ signoff-lock:
 signoff-early:
 	signoff run signoff/kellswater_gre.toml --early $(PLACED) --out build/flow/signoff_early
 
-# ECO round on the routed design (flow/eco.tcl), as the variant eco: it reads the base variant's
-# final database and writes its own 6_1_fill.odb, from which the flow's final report and GDS run.
+# ECO round on the routed design, as the variant eco: it reads the base variant's final database,
+# reroutes the nets that the base variant's detailed routing left with violations (flow/eco_reroute.py),
+# swaps threshold flavors (flow/eco.tcl, flow/eco_skew.tcl, flow/eco_apply.tcl) and writes its own
+# 6_1_fill.odb, from which the flow's final report and GDS run.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/kellswater_gre/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/kellswater_gre/eco
 ECO_CORES ?= 8
+ECO_REROUTE_CORES ?= 4
 
 .PHONY: eco do-eco
 eco: finish
@@ -75,6 +78,10 @@ do-eco:
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
 	rm -f $(ECO_RESULTS)/eco_swaps.txt $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_eco_reroute.txt
+	ECO_ROUTE_DRC=$(FLOW_WORK)/reports/asap7/kellswater_gre/base/5_route_drc.rpt \
+	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_REROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.py RUN_LOG_NAME_STEM=6_eco_reroute
+	test -f $(ECO_RESULTS)/6_eco_reroute.txt
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	test -f $(ECO_RESULTS)/eco_swaps.txt
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_skew.tcl RUN_LOG_NAME_STEM=6_eco_skew

@@ -10,6 +10,8 @@
 # A detailed routing of the whole block in ECO mode ran out of the machine's 47 GB (run eco-1), so
 # changes that need new cells or wires, such as the scan port buffers and the macro clock buffers,
 # are made in the flow before routing (flow/pre_cts.tcl, flow/post_cts.tcl).
+# The nets that the base variant's detailed routing left with violations are rerouted ahead of this
+# script, on a scratch copy that holds every other wire in place (flow/eco_reroute.py).
 # This script chooses the swaps and writes them to eco_swaps.txt; flow/eco_apply.tcl applies them to
 # a fresh copy of the database. The two run apart because repair_timing starts the global router's
 # watch on the database, and the router then deletes the wires of every net whose cell was swapped.
