@@ -90,6 +90,22 @@ do-eco:
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# Bad-input run of the reroute's copy check (scripts/eco_reroute_bad_copy.py): on a copy of the ECO
+# stage's input in its own variant, with every copied point moved by 1 nm, flow/eco_reroute.py must stop
+# with FLW-1146 and write no summary. Outside `make signoff` and CI.
+BAD_COPY = $(FLOW_WORK)/results/asap7/kellswater_gre/eco_bad_copy
+.PHONY: eco-reroute-bad-copy
+eco-reroute-bad-copy:
+	mkdir -p $(BAD_COPY)
+	cp $(RESULTS)/6_final.odb $(BAD_COPY)/6_0_routed.odb
+	cp $(RESULTS)/6_final.sdc $(BAD_COPY)/6_0_routed.sdc
+	rm -f $(BAD_COPY)/6_eco_reroute.txt
+	ECO_ROUTE_DRC=$(FLOW_WORK)/reports/asap7/kellswater_gre/base/5_route_drc.rpt \
+	  $(ORFS) FLOW_VARIANT=eco_bad_copy NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/eco_reroute_bad_copy.py RUN_LOG_NAME_STEM=6_eco_reroute_bad_copy; \
+	  test $$? -ne 0
+	grep -q "ERROR FLW-1146" $(FLOW_WORK)/logs/asap7/kellswater_gre/eco_bad_copy/6_eco_reroute_bad_copy.log
+	test ! -f $(BAD_COPY)/6_eco_reroute.txt
+
 # Power recovery by threshold (flow/recover_threshold.tcl), a trial stage outside `make signoff`: it reads
 # the ECO stage's final database with its extraction as the variant recover, chooses threshold swaps that
 # keep setup and hold where they were, and applies them with flow/eco_apply.tcl to 6_1_fill.odb there.

@@ -6,7 +6,7 @@
 # the new wires of those nets, and 6_eco_reroute.txt, a summary that make checks for.
 #
 # The detailed router routes every net that has guides, so a plain detailed_route on the routed block
-# routes the whole block again (trial eco-2: 19 GB at four threads two minutes into its first pass, as
+# routes the whole block again (trial eco-5: 19 GB at four threads two minutes into its first pass, as
 # in the full route). The reroute therefore runs on a scratch copy of the design:
 #   - every other signal and clock net's wires, vias and patches become routing obstructions of the
 #     same shapes, and the net itself is removed, so that only the nets to reroute are left to route;

@@ -34,8 +34,16 @@ net keeps its wires)           of repair_timing, whose global router then  (eco-
 (unit not found)               the series' pattern misspelt ``serie``               (no cells
                                                                                     found)
 ``scripts/check_floorplan``    release-3's global-routed database, whose   exit 0   exit 1
-(macro pins on the tracks)     banks and upper Gram store have every pin   (CI of
-                               12 or 18 nm off the M4 tracks               4523a54)
+(macro pins on the tracks)     banks and upper Gram store have every pin
+                               12 or 18 nm off the M4 tracks (CI of
+                               4523a54)
+``flow/eco_reroute.py``        routing report with a line in no known      exit 0   exit 1
+(routing report)               form; one whose source ``obs:`` has no      (eco-6)  (FLW-1132,
+                               name; a report path that does not exist              1131,
+                                                                                    1130)
+``flow/eco_reroute.py``        rel-11's routed database, rerouted with     exit 0   exit 1
+(copy of the new wires)        every copied point moved 1 nm east          (eco-6)  (FLW-1146)
+                               (``make eco-reroute-bad-copy``)
 =============================  ==========================================  =======  =======
 
 SLVT share
