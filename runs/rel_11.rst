@@ -1,5 +1,5 @@
-Run rel-11: ``make signoff`` of 0fdf11d, and its ECO stage again at 7f66c8a
-===========================================================================
+Run rel-11: ``make signoff`` of 0fdf11d, and its ECO stage again at 7f66c8a and at 2c25e67
+===========================================================================================
 
 The second layout of the RTL change 6d70731. ``make signoff`` ran from a clean checkout of 0fdf11d with an empty
 build folder at the pinned thread counts, started at 14:55:49 on the machine of rel-10 (AMD EPYC, 15 cores, 47 GB).
@@ -123,6 +123,46 @@ next run needs that net routed again on the routed database (its wires destroyed
 which eco-1 found too large for this machine at eight threads as a whole-block route), or a keep-out of M2 along the
 macro edges before routing. The ECO stage's timing then has +1.3 ps of setup left.
 
+ECO stage of 2c25e67: the violating net rerouted (run rel-11-eco2)
+------------------------------------------------------------------
+
+2c25e67 adds a first step to the ECO stage, ``flow/eco_reroute.py``. It reads the base variant's routing report
+(``5_route_drc.rpt``), and routes the nets that it names again with every other wire where it is. Two trials came
+before it, both on this run's ECO database, in a separate folder at four threads:
+
+- eco-5: the net's wires destroyed, an incremental global route, then ``detailed_route`` on the routed block. The
+  detailed router took up the whole block again: track assignment of all 586,251 vertical guide wires, as in the
+  full route, and 19 GB two minutes into its first pass. Stopped.
+- eco-6: the step as committed. In a scratch copy of the design, the wires, vias and patches of the other 128,055
+  signal and clock nets became 5,368,012 routing obstructions of the same shapes and the nets were removed, so that
+  the global and detailed routers saw one net and everything else as fixed metal. The global route gave it 31 um;
+  detailed routing left 37, then 1, then 0 violations in three passes; the new wires (77 shapes) were copied into
+  the real database and compared shape by shape with the scratch routing. 2 minutes, 6.3 GB.
+
+The ECO stage of 2c25e67 was then run in this run's build folder (``make do-eco``, 20.1 minutes, peak 6.3 GB), on
+the base variant's routed database, with the stages before it not rerun. Its reroute step gave the same result as
+eco-6: 0 violations in the scratch routing, the net now 32 um on M5 to M7 with 19 vias, where it had run on M3
+along the macro's edge and stepped down to M2 beside it. The threshold steps then gave the same figures as the
+stage of 7f66c8a: routed extraction -38.7 ps of setup, 155 swaps, +1.3 ps setup and +3.1 ps hold in the stage's
+own timing. The own checks (``make own-checks``, two threads) passed again: scan shift (8 chains, 0 mismatches),
+SLVT 19.9%, the region share (reciprocal unit 99.9%) and the clock report (``clk`` at SS insertion 354.8 ps mean,
+port registers -14.6 / +13.6 ps, PASS) among them. The sign-off ran from ef3fcdb (2c25e67
+and e0ebfd9, which adds the bad-input run of the reroute step, with the pending list emptied), as ``signoff run
+signoff/kellswater_gre.toml -j 7 --out build/signoff/full --record`` (33.8 minutes, peak 11.6 GB):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1810 s
+   PASS  drc          3 of 3 items passed, 1944 s
+   PASS  slack        36 of 36 items passed, 494 s
+   PASS  electrical   13 of 13 items passed, 487 s
+   SIGNOFF PASS kellswater_gre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +1.3 ps at SS and hold +3.1 ps at FF; 125,784 cells at synthesis, cell area 17,764 um2, wire 862,382 um,
+power 89.984 mW (``runs/signoff.csv``). This is a signed-off layout of the present RTL. It is not one
+``make signoff`` of one commit: the stages up to the final report ran from 0fdf11d, the ECO stage from 2c25e67 and
+the sign-off from ef3fcdb. No file that the stages before the ECO stage read differs between 0fdf11d and 2c25e67.
+
 Figures
 -------
 
@@ -161,4 +201,4 @@ Figures
      - 862,381 um, 89.984 mW
 
 ``runs/rel_11_units.png`` is the final database of the ECO stage of 0fdf11d drawn by unit (``scripts/unit_picture.py``);
-the rerun of the ECO stage changes thresholds only, so the picture holds for it too.
+the reruns of the ECO stage change thresholds and the one rerouted net only, so the picture holds for them too.

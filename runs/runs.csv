@@ -27,8 +27,8 @@ place-7,placement by region: banks at the top of the slices and the request unit
 place-8,placement by region as place-7 with the gather's region widened; timing-driven with no buffers kept (detailed placement),125469,,,-0.1639,-26.743,,,,,22.0,,place_5.rst
 place-9,placement by region on the final table (request at the west edge; macros members of their regions); timing-driven with no buffers kept (detailed placement),125912,,,-0.1123,-21.023,0.0001,,,,21.5,,place_5.rst
 route-4,tree stage and global routing of place-9 from a clean checkout of e056e68; detailed routing failed at bank 3 (DRT-0255),132314,,,-0.0706,-0.140,-0.0004,0,,,,,route_4.rst
-t1,tree stage alone on place-9: late-leaf branches from tree buffers only (clock report: mean 373.4 ps, skew 69.5 ps at SS),,,,,,,,,,21.9,2.7,cts_5.rst
-t2,tree stage alone on place-9: t1 and leaf buffers sized to their load (mean 375.3 ps, skew 65.3 ps at SS; 873 hold buffers),,,,,,,,,,25.2,2.7,cts_5.rst
+t1,tree stage alone on place-9: late-leaf branches from tree buffers only (clock report: mean 373.4 ps; skew 69.5 ps at SS),,,,,,,,,,21.9,2.7,cts_5.rst
+t2,tree stage alone on place-9: t1 and leaf buffers sized to their load (mean 375.3 ps; skew 65.3 ps at SS; 873 hold buffers),,,,,,,,,,25.2,2.7,cts_5.rst
 recover-1,power recovery by threshold on release-2's ECO database (trial stage; sign-off power 34.204 mW outside the macros against 34.678),,,,0.0171,,0.0040,,,4.1,63,3.4,recover_1.rst
 release-3,make signoff from a clean checkout of 723cc0c; stopped in detailed routing (DRT-0255 at bank pins off the M4 tracks),,,,0.0008,,-0.0015,0,,,110.9,31.1,release_3.rst
 release-3 trial,release-3's global-routed database with the banks and the upper Gram store moved onto the M4 tracks and routed globally again; detailed routing clean (828814 um) and final report stopped (PSM-0069: moved macros unpowered),,,,,,,0,0,,54.4,43.1,release_3.rst
@@ -49,3 +49,6 @@ rel-9,make signoff of 0322d75 from an empty build folder in 3 h 20 min (route 56
 rel-10,make signoff of 3d1d42e (RTL 6d70731) from an empty build folder in 4 h 45 min (global route 99.5 min with a 30 ps margin; route 82.0 min; 40.9 GB); SIGNOFF FAIL on slack and electrical: setup -26.8 ps (reciprocal unit; 18 endpoints) hold -0.6 ps (channel store 1 address) 2 capacitance pins (parameter set load path) 2 slew pins; own checks fail region share of reciprocal_unit (84.7%) and the port window (+39.0 ps),125780,17786,,-0.0268,-0.2598,-0.0006,0,0,18.5,285,42.9,rel_10.rst
 rel-11,make signoff of 0fdf11d (RTL 6d70731) from an empty build folder in 4 h 38.5 min (global route 67.1 min; route 103.3 min; 40.5 GB); SIGNOFF FAIL on routing (one M2 spacing violation at channel store 0) and setup -8.7 ps (clk reset release into the parameter set; 4 endpoints); hold electrical and every own check pass,125784,17764,,-0.0087,-0.0210,0.0031,0,1,19.9,278,42.4,rel_11.rst
 rel-11-eco,ECO stage of 7f66c8a (from 73b77a8) on rel-11's routed database in its build folder (make do-eco 16.5 min) and sign-off; SIGNOFF FAIL on routing only (the one M2 spacing violation at channel store 0); setup +1.3 ps hold +3.1 ps electrical and every own check pass,125784,17764,,0.0013,0,0.0031,0,1,19.9,50,,rel_11.rst
+eco-5,reroute of channel_store.read_data[54] on rel-11's ECO database by destroying its wires and running detailed_route on the routed block at four threads (stopped: the router took up the whole block again; 19 GB two minutes into its first pass),,,,,,,,,,8,19.0,rel_11.rst
+eco-6,reroute step of 2c25e67 (flow/eco_reroute.py) on rel-11's ECO database at four threads: one net routed in a scratch copy with 5368012 obstruction shapes for the other nets; 0 violations; 77 shapes copied,,,,,,,,0,,2,6.3,rel_11.rst
+rel-11-eco2,ECO stage of 2c25e67 (reroute then threshold swaps) on rel-11's routed database in its build folder (make do-eco 20.1 min) and sign-off from ef3fcdb; SIGNOFF PASS (28 passed); setup +1.3 ps hold +3.1 ps; routing and DRC pass,125784,17764,,0.0013,0,0.0031,0,0,19.9,54,11.6,rel_11.rst

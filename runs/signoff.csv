@@ -12,8 +12,8 @@ kellswater_gre,group_lane_cycles,720
 kellswater_gre,hold_slack_ns,0.003115
 kellswater_gre,max_delays_ns,9.017
 kellswater_gre,period_ns,1.017
-kellswater_gre,power_mw,89.9836
+kellswater_gre,power_mw,89.9837
 kellswater_gre,setup_slack_ns,0.001299
 kellswater_gre,synth_cells,125784
 kellswater_gre,timed_endpoints,55216
-kellswater_gre,wire_length_um,862381
+kellswater_gre,wire_length_um,862382

@@ -22,18 +22,23 @@ in the specification's list of changes after the freeze. The last change is comm
 mutant checks beside the design's bench. Release 1.1 and the runs up to rel-9 are of the RTL
 before this change; the release runs rel-10 and rel-11 are layouts of it.
 
-**The flow on main is not signed off.** It places each unit in a region of the floorplan (specification, section
-Floorplan). Its latest release run, `rel-11` (runs/rel_11.rst), is one `make signoff` from a clean checkout of
-0fdf11d with an empty build folder, 4 hours 38.5 minutes at a peak of 42.4 GB, and it gave **SIGNOFF FAIL**: one
-M2 spacing violation that detailed routing left beside the west edge of channel store 0 (`channel_store.read_data[54]`),
-and setup -8.7 ps at SS on four endpoints, the `clk` reset's release into the parameter set in use. Hold (+3.1 ps at
-FF), electrical, DRC, LVS, IR and the rest passed, and so did every own check, the region share and the clock
-report's port window among them. The ECO stage of 7f66c8a, run again on that routed database from 73b77a8 in the
-same build folder (the stages before it unchanged), closed timing: sign-off's setup +1.3 ps at SS and hold
-+3.1 ps at FF in both modes, electrical passing, and the routing violation the one failure left (runs/rel_11.rst).
-The routing violation stands in signoff/pending. The earlier release runs (release-3 to release-6, rel-7 to rel-10)
-have their records in runs/ and their figures in runs/runs.csv. The signed-off release is still release 1.1, which
-is of the RTL before 6d70731; no layout of the present RTL is signed off.
+**The layout of the present RTL is signed off, from stages of two commits.** The flow places each unit in a region of
+the floorplan (specification, section Floorplan). Release run `rel-11` (runs/rel_11.rst) is one `make signoff` from
+a clean checkout of 0fdf11d with an empty build folder, 4 hours 38.5 minutes at a peak of 42.4 GB. It gave SIGNOFF
+FAIL on one M2 spacing violation that detailed routing left beside the west edge of channel store 0
+(`channel_store.read_data[54]`) and on setup, -8.7 ps at SS on four endpoints; hold, electrical, DRC, LVS, IR and
+every own check passed. The ECO stage was then run again on that routed database in the same build folder, with the
+stages before it not rerun. At 7f66c8a it closed timing. At 2c25e67 its new first step, `flow/eco_reroute.py`,
+also rerouted the net with the violation, in a scratch copy of the design that holds every other wire as fixed
+metal. The sign-off of that result, run from ef3fcdb, gave **SIGNOFF PASS with 28 checks passed** (run
+rel-11-eco2): setup +1.3 ps at SS, hold +3.1 ps at FF in both modes, routing and DRC clean, 125,784 cells at
+synthesis, cell area 17,764 um2, wire 862,382 um and power 89.984 mW. Every own check passed, the region share and
+the clock report's port window (-14.6 / +13.6 ps at SS) among them. It is not one run of one commit: the stages
+up to the final report ran from 0fdf11d and the ECO stage from 2c25e67, and no file that the stages up to the
+final report read differs between the two commits. A `make signoff` of 2c25e67 as one run from an empty build folder (run rel-12) has no record yet.
+No release has been made of the present RTL, and the table below gives the figures of release 1.1. The earlier
+release runs (release-3 to release-6, rel-7 to rel-10) have their records in runs/ and their figures in
+runs/runs.csv.
 
 **Release 1.1 is commit 5005662**, which records run `release-2`: one `make signoff` from a clean checkout with an
 empty build folder at the pinned thread counts (runs/release_2.rst). Its stages ran from commit 08a5b20 up to the
@@ -84,14 +89,16 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
 
 ## Listed misses and weaknesses
 
-- Release run rel-11 (runs/rel_11.rst), the layout of the present RTL, has one M2 spacing violation between
-  `channel_store.read_data[54]` and the obstruction of `channel_store.u_cs0/u_ram`, within 13 nm of the macro's west
-  edge where its pins are, which detailed routing left through its last 39 passes. The ECO stage changes no wire, so
-  the violation needs that net routed again or a change before routing. The timing of this layout closes with
-  +1.3 ps of setup at SS, which leaves no room for the rerouting of that net.
-- In rel-11 the tree stage took four buffers to `HB3xp67_ASAP7_75t_SL`, a delay cell that the dont-use list bars,
-  and ended its setup repair at -176.3 ps. The global-route stage's design repair mended them; the step that chose
-  them was not found.
+- The signed-off layout of the present RTL (rel-11 with the ECO stage of 2c25e67) closes setup with +1.3 ps at SS
+  and hold with +3.1 ps at FF. Its detailed routing left one violation, which the ECO stage's reroute step mended.
+- The flow's dont-use list (`*x1p*_ASAP7*`, `*xp*_ASAP7*`, as the platform's) does not reach every step. In rel-11's
+  final database 363 port buffers are `HB3xp67_ASAP7_75t_L`, because `flow/place_regions.tcl` calls `buffer_ports`
+  in the hook before the placement stage's `set_dont_use` (392 at global placement). Four `NAND2x1p5` cells come
+  from the synthesized netlist (three already at the floorplan), and two repair buffers are `HB3xp67_ASAP7_75t_SL`.
+  In the tree stage four buffers went to `HB3xp67_ASAP7_75t_SL` and its setup repair ended at -176.3 ps. The
+  global-route stage's design repair mended those four, and the step that chose them was not found. Sign-off passes
+  with these cells. Setting the dont-use list ahead of `buffer_ports` changes placement, so it waits for a new
+  layout run.
 - σ² keeps 8 fraction bits in units of the group (specification, Parameters), so at POWER below 0x0100 with a small
   σ² it is rounded coarsely: on Gaussian pools at POWER 0x0001 and 30 dB a layer, unflagged rates were up to
   0.09 b/s/Hz (23 units of Q4.8) from the floating-point series, against at most 0.003 b/s/Hz at POWER 0x0100 and
@@ -108,8 +115,12 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
   rel-10 and -0.8 to -38.7 ps in rel-11, so the global-route stage's 30 ps margin does not cover every path, and the
   ECO stage's threshold and clock swaps close the rest.
 - An ECO that adds cells cannot be routed on this machine: a detailed route of the whole block in ECO mode ran out
-  of the 47 GB (run eco-1). The ECO stage is therefore threshold swaps only, and fixes that need cells are made in
-  the flow before routing.
+  of the 47 GB (run eco-1), and the detailed router routes the whole block again even when one net has lost its
+  wires (run eco-5). The ECO stage therefore reroutes only nets that the base routing left with violations, each in
+  a scratch copy where the other nets are fixed metal (`flow/eco_reroute.py`), and otherwise swaps thresholds.
+  Fixes that need cells are made in the flow before routing. The scratch routing treats the other nets' shapes as
+  obstructions, so the detailed router's own check there sees them as blockages rather than as wires of other
+  nets; sign-off's routing and DRC checks judge the result.
 - The model test that every flag occurs fails for OVF and is kept as an expected failure: since the group shift
   of review R19, no case raises OVF, which remains a guard on the rounding of W and Z.
 - Review finding R18 (one exponent for D^-1 and Z costs strong users precision when a weak user sets it) stays
@@ -212,8 +223,9 @@ and Python 3 with NumPy. `.ci/run` installs Icarus Verilog and NumPy from the di
 | `make ci` | the test command: model tests, four-state reset simulation and `signoff run --only lock,design,bench,coverage,mutants` in the background, beside the flow through global placement with its checks, `signoff run --early` and `scripts/check_floorplan` on the legalized database. CI's flow (variant `ci`) places for legality alone, without timing-driven placement or repair |
 | `make signoff` | the flow from a clean checkout to GDS in `build/flow`, the threshold-swap ECO stage (`make eco`, variant `eco`), then `signoff run signoff/kellswater_gre.toml` whole with `--record` on its result, and beside it the project's own checks: the scan shift simulation of the routed netlist, the four-state reset simulation, the SLVT share, the floorplan, utilization and scan targets, the clock report on the extracted design and the exception list at the lane accumulators |
 | `make place`, `make cts`, `make route`, `make finish` | the flow up to a stage |
-| `make eco`, `make do-eco` | the ECO stage on the routed database: `flow/eco.tcl` chooses threshold swaps for the clock buffers ahead of late port registers, hold, setup and slew, `flow/eco_skew.tcl` takes the leaf clock buffers of registers still below 0 ps of setup to a slower flavor where hold and the port window allow, `flow/eco_apply.tcl` applies them to a copy and fails on any other change, then the flow's final report and GDS in the variant `eco` (`do-eco` without rebuilding the stages before it) |
+| `make eco`, `make do-eco` | the ECO stage on the routed database: `flow/eco_reroute.py` reroutes the nets that the base variant's routing report names, in a scratch copy that holds every other net's shapes as obstructions, and copies their new wires back; `flow/eco.tcl` chooses threshold swaps for the clock buffers ahead of late port registers, hold, setup and slew, `flow/eco_skew.tcl` takes the leaf clock buffers of registers still below 0 ps of setup to a slower flavor where hold and the port window allow, `flow/eco_apply.tcl` applies them to a copy and fails on any other change, then the flow's final report and GDS in the variant `eco` (`do-eco` without rebuilding the stages before it) |
 | `make recover-trial` | after `make signoff`, the power recovery by threshold (`flow/recover_threshold.tcl`, a trial stage outside `make signoff`) on the ECO stage's database in the variant `recover`, applied by `flow/eco_apply.tcl` (runs/recover_1.rst) |
+| `make eco-reroute-bad-copy` | after `make signoff`, the bad-input run of the reroute step's copy check (`scripts/eco_reroute_bad_copy.py`): on a copy of the ECO stage's input in the variant `eco_bad_copy`, with every copied point moved 1 nm, `flow/eco_reroute.py` must stop with FLW-1146 (runs/project_checks.rst) |
 | `make handoff` | after `make signoff`, the hand-off views of the final ECO database in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlists with and without physical cells, SPEF, SDC of both modes), each read back by the tool that uses it; doc/integration.rst describes them |
 | `scripts/port_arc_table PORT_ARCS SIGNOFF_DIR` | the port arcs of the hand-off Liberty models against the sign-off's port timing, as the table of doc/integration.rst (`make handoff` writes it to build/handoff/port_arcs.rst) |
 | `make pin-table` | regenerates the pin tables of doc/integration.rst (doc/integration_pins.rst) from the final database |
