@@ -7,9 +7,9 @@ is left for that carrier's channel estimator. Ports, registers and their rules a
 interface specification, and the budgets behind the figures below in the Kellswater-GRE specification, section
 Timing budgets.
 
-The views were built from the routed database of the release run ``release-2`` after its ECO stage, and every
-figure in these notes comes from that run unless another run is named. The misses that remain are listed at the
-end.
+These are the views of release 1.2. They were built from the routed database of the release run ``rel-11`` after
+the ECO stage of commit 2c25e67, the run ``rel-11-eco2``, and every figure in these notes comes from that run unless another run is
+named. The misses that remain are listed at the end.
 
 
 Outline and placement
@@ -74,12 +74,13 @@ arm. Inside the block the mesh continues on M8 at the same pitch, then on M7 (10
 (2.16 µm) and the M1 and M2 cell rails (0.54 µm). The SoC grid must land its own M9 straps on the block's pins at
 their x positions, which change with a mirrored orientation, and must not place M8 over the L.
 
-The sign-off of ``release-2`` gives 89.6 mW at the activity of the workload run (the testbench run
-``test=workload``), 54.9 mW of it in the macros and 8.8 mW in the clock network. The macro figure is their typical views plus the figures of the
-specification added for each instance, 5 mW for each ``fakeram_256x128``, 3 mW for each ``fakeram_256x64`` and
-1.5 mW for each ``fakeregfile_64x64`` (22 mW in all), so it is an estimate. At that power, with the SoC grid
-ideal at the M9 pins, the static drop is 0.93% of the supply on VDD (6.5 mV) and 0.92% on VSS (6.4 mV). The block's share
-of the SoC budget is 2% per rail, and the drop of the SoC grid adds to it.
+The sign-off of ``rel-11-eco2`` gives 90.0 mW at the activity of the workload run (the testbench run
+``test=workload``), 55.0 mW of it in the macros and 7.9 mW in the clock network. The macro figure is their
+typical views plus the figures of the specification added for each instance, 5 mW for each ``fakeram_256x128``,
+3 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_64x64`` (22 mW in all), so it is an estimate.
+At that power, with the SoC grid ideal at the M9 pins, the static drop is 1.17% of the supply on VDD (8.2 mV) and
+1.15% on VSS (8.0 mV). The block's share of the SoC budget is 2% per rail, and the drop of the SoC grid adds to
+it.
 
 
 Clocks
@@ -97,21 +98,24 @@ Clocks
      - south edge, x = 70.476 µm
      - 983.04 MHz (1,017 ps)
      - eight times the instance's own carrier sample rate of 122.88 MHz
-     - 363.9 / 223.1 ps
+     - 331.7 / 206.6 ps
    * - ``pclk``
      - south edge, x = 237.996 µm
      - 100 MHz (10 ns)
      - the SoC's APB clock, shared by the four instances
-     - 98.3 / 57.9 ps
+     - 107.2 / 62.9 ps
 
 The two clocks are asynchronous. Every crossing between them is inside the block and ends at a synchronizer or at
 a register that is loaded only after its synchronized request, so the SoC needs no constraint between ``clk`` and
 ``pclk`` of one instance. The ``clk`` of an instance must be the clock of its estimator's stream and of the
 scheduler's request and result ports at the boundary, or a phase of it, because those budgets are synchronous.
 
-The mean arrivals are those from which the port budgets count. They were measured on the extracted design with
-the sign-off derates and a ``BUFx4_ASAP7_75t_L`` driving the clock pins, and they match the register clock
-arrivals of the sign-off run. The Liberty models already hold these insertion delays in their arcs.
+The mean arrivals are those from which the port budgets count. They are the sign-off's, measured on the extracted
+design with the sign-off derates and a ``BUFx4_ASAP7_75t_L`` driving the clock pins, as the midpoint of the early
+and late arrival at each register clock pin, with the macros left out. The SDC step of ``make handoff`` measured
+the same four values. The clock report of the project's own checks gives other means (354.8 / 192.8 ps for ``clk``
+and 115.2 / 58.4 ps for ``pclk``), because it takes the late arrival at SS and the early one at FF over every clock
+sink, the macros' clock pins included. The Liberty models already hold these insertion delays in their arcs.
 
 
 Resets
@@ -186,7 +190,7 @@ The block has eight scan chains, each in one clock domain and each with its own 
 pin. Shift runs at 200 MHz on both clocks with ``scan_en`` and ``test_mode`` held at 1, and ``test_mode``
 bypasses the reset synchronizers, so the tester drives each domain's reset from its pin. In shift the scan ports
 have 1.0 ns outside delay against the 5 ns period, and the resets are bounded at 2.5 ns. The chains were shifted
-through the routed netlist of ``release-2`` by the scan shift simulation.
+through the routed netlist of ``rel-11-eco2`` by the scan shift simulation.
 
 .. list-table::
    :header-rows: 1
@@ -197,24 +201,25 @@ through the routed netlist of ``release-2`` by the scan shift simulation.
      - Ports
    * - 0 to 6
      - ``clk``
-     - 1,833 or 1,834
+     - 1,843 or 1,844
      - ``scan_in[6:0]``, ``scan_out[6:0]``
    * - 7
      - ``pclk``
-     - 312
+     - 313
      - ``scan_in[7]``, ``scan_out[7]``
 
-The longest chain takes 1,834 shift cycles, 9.2 µs at 200 MHz.
+The longest chain takes 1,844 shift cycles, 9.2 µs at 200 MHz.
 
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final ECO database of ``make signoff`` into ``build/handoff`` and reads
-each one back with the tool that uses it. It fails on any error of a tool or of a read-back. On ``release-2``'s
-database it took 16.7 minutes at two threads, beside that database's release verdict, in ten OpenROAD sessions run
-one after another, each netlist timed one corner to a session. Its last step writes the comparison of the models'
-port arcs with the sign-off's port timing (``scripts/port_arc_table``) to ``build/handoff/port_arcs.rst``.
+each one back with the tool that uses it. It fails on any error of a tool or of a read-back. On the database of
+``rel-11-eco2`` it took 17.9 minutes at two threads, while that database's release verdict and another layout
+run were running, in ten OpenROAD sessions run one after another, each netlist timed one corner to a session. Its
+last step writes the comparison of the models' port arcs with the sign-off's port timing
+(``scripts/port_arc_table``) to ``build/handoff/port_arcs.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -246,38 +251,29 @@ port arcs with the sign-off's port timing (``scripts/port_arc_table``) to ``buil
      - the block's constraints in each mode, as the sign-off reads them
      - in the timer runs
 
-The read-back of ``release-2``'s views gave the following. The netlist, SPEF and SDC reproduce the sign-off's
-slack in ``func`` within 2 ps. The read-back's SDC refers the port delays to one register for both corners, where
-the sign-off takes the register nearest the mean at each corner, which accounts for the 1.5 ps of setup at SS on
-the port paths of the result queue.
+The read-back of the views of ``rel-11-eco2`` gave the following. The netlist, SPEF and SDC reproduce the
+sign-off's worst slack in both modes and at both corners within 0.2 ps. The read-back's SDC refers the port delays
+to one register for both corners, where the sign-off takes the register nearest the mean at each corner, so the
+port paths that the read-back reports differ from the sign-off's by at most 0.8 ps (setup of ``req_ready`` at SS
++7.5 ps, against +6.9 ps in the sign-off).
 
 In ``shift``, ``test_mode`` holds the test enable (SE) of every clock gate at 1. The kit's ICG cells have two CLK
 to GCLK arcs, an unconditional one for both edges and a falling-only one under the condition
 ``(ENA) + (!ENA * SE)``. OpenSTA disables the unconditional arc while that condition is 1, so with the kit's
 Liberty no rising edge passes a gate held open, and the registers behind it are neither launched nor captured. The
-sign-off reads the sequential libraries from copies without that condition. ``release-2``'s hand-off read the kit's
-own libraries, so its read-back timed 10,626 of the sign-off's 27,457 hold endpoints and read hold +28.8 ps at SS
-and +9.3 ps at FF. The gated registers also dropped out of the mean arrival in the SDC step (365.0 and 225.0 ps for
-``clk`` at SS and FF, against 363.9 and 223.1 ps), which referred the ``shift`` ports to
-``gram_build/row_word[168]`` instead of ``gram_build/row_word[107]``. The libraries were the only difference. The
-hand-off's physical netlist, SPEF and written SDC, read in the read-back's order with the sign-off's copies, gave
-the sign-off's endpoints and slack, and the sign-off's own layout, parasitics and SDC with the kit's libraries gave
-the read-back's. The written case analysis sits on the ``scan_en`` and ``test_mode`` ports only.
-
-The SDC step of ``make handoff`` writes copies of the libraries that hold ICG cells, without that condition, to
-``build/handoff/work/liberty``, and the SDC step and the netlist read-backs read them. Its SDC and netlist steps
-were run again on ``release-2``'s ECO database with these copies. ``shift`` then gave the sign-off's slack at both
-corners (table below), with the worst hold path at FF from lane 3 to the series unit, and ``func`` was unchanged.
-The port paths that the read-back reports in ``shift`` moved by up to 2 ps and lie within 1.5 ps of the sign-off's,
-the same difference as in ``func``. An SoC that times the block in OpenSTA must remove the condition from the kit's
-ICG cells in the same way, or the block's gated registers stay untimed in ``shift``.
+sign-off reads the sequential libraries from copies without that condition. The SDC step of ``make handoff``
+writes copies of the libraries that hold ICG cells (the SEQ libraries of SS and FF), without that condition, to
+``build/handoff/work/liberty``, and the SDC step and the netlist read-backs read them, so ``shift`` gives the
+sign-off's slack at both corners (table below). The written case analysis sits on the ``scan_en`` and
+``test_mode`` ports only. An SoC that times the block in OpenSTA must remove the condition from the kit's ICG
+cells in the same way, or the block's gated registers stay untimed in ``shift``.
 
 .. list-table::
    :header-rows: 1
 
    * - Read-back
      - Result
-     - Sign-off of ``release-2``
+     - Sign-off of ``rel-11-eco2``
    * - LEF
      - L outline, 414 signal pins on M4 and M5 on the outline, VDD and VSS on M9, obstructions of exactly the L
        (39,728 µm²) on M1 to M8
@@ -286,15 +282,15 @@ ICG cells in the same way, or the block's gated registers stay untimed in ``shif
      - every data port timed in the top netlist, except ``paddr[1:0]``, which the block does not decode
      - no counterpart
    * - ``kellswater_gre.v``, SPEF, ``func``
-     - setup +12.9 ps and hold +26.0 ps at SS, setup +159.7 ps and hold +4.0 ps at FF
-     - +11.4, +26.0, +159.3 and +4.0 ps
+     - setup +1.3 ps and hold +13.1 ps at SS, setup +164.7 ps and hold +3.1 ps at FF
+     - +1.3, +13.1, +164.5 and +3.1 ps
    * - ``kellswater_gre_physical.v``, SPEF, ``shift``
-     - setup +1,771.4 ps and hold +26.0 ps at SS, setup +2,077.0 ps and hold +4.0 ps at FF, from the rerun
-       on ``release-2``'s ECO database (hold +28.8 and +9.3 ps in ``release-2``'s hand-off)
-     - +1,771.4, +26.0, +2,077.0 and +4.0 ps
+     - setup +1,373.0 ps and hold +13.1 ps at SS, setup +1,722.2 ps and hold +3.1 ps at FF
+     - +1,373.0, +13.1, +1,722.2 and +3.1 ps
 
-In both netlist runs 567 drivers have no parasitics (569 with the physical cells), and none of them has a load.
-They are the tree's dummy loads, leaf buffers without sinks and ``paddr[1:0]``.
+In the ``func`` runs 692 drivers have no parasitics (694 in the ``shift`` runs, with the physical netlist), and
+none of them has a load. In ``kellswater_gre.v`` they are the tree's 573 dummy loads, 117 tree buffers whose
+outputs drive nothing (115 delay buffers and two branch buffers) and ``paddr[1:0]``.
 
 The views have these limits:
 
@@ -310,18 +306,19 @@ The views have these limits:
 * The kit has one set of extraction rules, so one SPEF serves SS, TT and FF, and the corners differ only in the
   cell libraries.
 * The SDC files give times in ps and capacitances in fF, as the project's constraints do. They refer the port
-  delays to one register's clock pin (``gram_build/col_word[98]`` for ``clk``, ``param_sync.held_sigma2[0]``
+  delays to one register's clock pin (``gather/raw_imag[13]`` for ``clk``, ``apb_regs.committed_sigma2[14]``
   for ``pclk``), chosen near the mean arrival at SS and at FF together, where the sign-off takes the register
   nearest the mean at each corner. They serve timing
   with the netlist. With the Liberty models the SoC times against its own clocks, and the budgets count from the
   mean arrivals under Clocks.
 
-The port arcs of the models are compared below with the port timing of the sign-off of ``release-2`` in mode
+The port arcs of the models are compared below with the port timing of the sign-off of ``rel-11-eco2`` in mode
 ``func``, setup at SS and hold at FF (``scripts/port_arc_table``). The models' slack is that of the port with the
 worst slack in each group, with the budgets above applied from the mean arrivals under Clocks and the 5 fF load,
 and the arc shown is that port's. An input's arc is its setup or hold constraint at ``clk`` or ``pclk``, and an
-output's arc its clock-to-output delay. The models carry neither the 5% derates nor the sign-off's input driver,
-and their slack is 1.7 to 53.3 ps larger than the sign-off's.
+output's arc its clock-to-output delay. The models carry neither the 5% derates nor the sign-off's input driver.
+Their slack is up to 52.2 ps larger than the sign-off's, and only on the APB outputs at SS is it smaller (by
+14.9 ps).
 
 .. list-table::
    :header-rows: 1
@@ -333,95 +330,101 @@ and their slack is 1.7 to 53.3 ps larger than the sign-off's.
      - Slack in sign-off (ps)
    * - stream inputs
      - setup, SS
-     - 118.1
-     - 145.1
-     - 91.8
+     - 159.0
+     - 136.3
+     - 99.9
    * - ``ch_tready``
      - setup, SS
-     - 573.3
-     - 417.5
-     - 406.4
+     - 763.3
+     - 195.4
+     - 188.5
    * - request inputs and ``rsp_ready``
      - setup, SS
-     - 12.2
-     - 60.9
-     - 11.4
+     - 5.3
+     - 100.1
+     - 77.4
    * - ``req_ready`` and result outputs
      - setup, SS
-     - 618.0
-     - 182.9
-     - 168.3
+     - 720.0
+     - 48.6
+     - 6.9
    * - APB inputs
      - setup, SS
-     - 428.2
-     - 4,443.5
-     - 4,412.7
+     - 482.2
+     - 4,380.7
+     - 4,342.3
    * - APB outputs
      - setup, SS
-     - 243.7
-     - 4,824.7
-     - 4,823.0
+     - 384.7
+     - 4,692.4
+     - 4,707.3
    * - ``scan_in``
      - setup, SS
-     - -159.4
-     - 482.5
-     - 446.5
+     - -125.7
+     - 481.0
+     - 462.9
    * - ``scan_out``
      - setup, SS
-     - 650.3
-     - 400.6
-     - 381.6
+     - 633.1
+     - 385.5
+     - 350.4
    * - stream inputs
      - hold, FF
-     - 180.4
-     - 34.7
-     - 8.3
+     - 149.2
+     - 49.4
+     - 14.8
    * - ``ch_tready``
      - hold, FF
-     - 319.5
-     - 88.4
-     - 80.7
+     - 444.4
+     - 229.8
+     - 177.6
    * - request inputs and ``rsp_ready``
      - hold, FF
-     - 160.3
-     - 54.8
-     - 21.0
+     - 154.7
+     - 43.9
+     - 8.8
    * - ``req_ready`` and result outputs
      - hold, FF
-     - 288.8
-     - 57.7
-     - 50.2
+     - 270.1
+     - 55.5
+     - 53.0
    * - APB inputs
      - hold, FF
-     - 21.7
-     - 28.2
-     - 16.5
+     - 10.9
+     - 43.9
+     - 34.9
    * - APB outputs
      - hold, FF
-     - 115.7
-     - 49.8
-     - 42.2
+     - 131.5
+     - 60.6
+     - 54.4
    * - ``scan_in``
      - hold, FF
-     - 167.3
-     - 47.8
-     - 13.2
+     - 157.9
+     - 40.7
+     - 6.3
    * - ``scan_out``
      - hold, FF
-     - 308.7
-     - 77.6
-     - 70.3
+     - 273.9
+     - 59.3
+     - 56.2
 
 The SoC must apply its own derates to the block's arcs. Where it cannot, its margin must cover the differences
-above, which are largest on the stream and request inputs.
+above, which are largest on ``ch_tready`` for hold at FF (52.2 ps) and on the result outputs for setup at SS
+(41.7 ps), where the sign-off leaves 6.9 ps.
 
 
 Listed misses
 -------------
 
-The sign-off of ``release-2`` passed, and so did the project's own checks. The registers on the ``clk`` port paths
-arrive up to 23.3 ps after their mean arrival at SS (15.0 ps at FF), within the plan's window of 30 ps, and the
-sign-off's port skew is 23.1 ps (at most 50.85 ps). One limit of the views remains. The Liberty models carry no
-derate, so their port slack is up to 53.3 ps larger than the sign-off's (above). An SoC that times the block in
-OpenSTA with the kit's own SEQ Liberty must make the same correction of the ICG cells as the hand-off does, or the
-registers behind the clock gates stay untimed in ``shift`` (above).
+The sign-off of ``rel-11-eco2`` passed with 28 checks, and so did the project's own checks. In their clock report
+the registers on the ``clk`` data port paths arrive between 14.6 ps before and 13.6 ps after their mean arrival at
+SS (13.7 ps before and 1.0 ps after at FF), within the window of 30 ps. The sign-off's port skew is 34.1 ps at SS
+(at most 50.85 ps), set by ``g_lane[0].lane/preload_q[5]``, the last flop of scan chain 3, which drives
+``scan_out[3]``. The clock report leaves the scan ports' registers out and counts from its own mean, so the two
+figures are not comparable.
+
+Two limits of the views remain. The Liberty models carry no derate, so their port slack is up to 52.2 ps larger
+than the sign-off's (above). An SoC that times the block in OpenSTA with the kit's own SEQ Liberty must make the
+same correction of the ICG cells as the hand-off does, or the registers behind the clock gates stay untimed in
+``shift`` (above).

@@ -163,6 +163,25 @@ power 89.984 mW (``runs/signoff.csv``). This is a signed-off layout of the prese
 ``make signoff`` of one commit: the stages up to the final report ran from 0fdf11d, the ECO stage from 2c25e67 and
 the sign-off from ef3fcdb. No file that the stages before the ECO stage read differs between 0fdf11d and 2c25e67.
 
+Release verdict and hand-off (release 1.2)
+------------------------------------------
+
+On the same database, from 5592fac (pending list empty), ``signoff run signoff/kellswater_gre.toml --release -j 5
+--out build/signoff/release`` took 43.1 minutes at a peak of 11.6 GB, beside ``make handoff`` (two threads) and the
+run rel-12:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 239 s
+   PASS  mutants      2 of 2 items passed, 2496 s
+   PASS  drc          3 of 3 items passed, 2573 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kellswater_gre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` built and read back every view in 17.9 minutes at a peak of 3.3 GB. The read-back reproduced the
+sign-off's worst slack in both modes at SS and FF within 0.2 ps (doc/integration.rst, section Hand-off views).
+``make pin-table`` on the final database gave the committed pin table unchanged.
+
 Figures
 -------
 

@@ -8,11 +8,12 @@ pool's 32x32 Gram matrix on four complex MAC lanes, and evaluates each group wit
 series in place of the inverse. It is delivered as the ASAP7 hard macro `kellswater_gre` at 983.04 MHz, and
 the SoC places four of them, one for each 100 MHz carrier.
 
-![routed layout](runs/routed.png)
+![final layout by unit](runs/rel_11_units.png)
 
-The picture is the routed database of the release run `release-2` after its ECO stage (runs/release_2.rst): the
-L outline with the channel estimator's notch at the northeast, the channel store against the north edge of the
-northwest arm, the working banks along the south edge of the elbow and the Gram store in the southeast arm.
+The picture is the final database of release 1.2 (run rel-11 with the ECO stage of 2c25e67) drawn by unit: the L
+outline with the channel estimator's notch at the northeast, the Gram build and the two channel store macros in
+the northwest arm, the series unit across it, the four lanes with their working banks along the south edge, then
+the gather, the Gram store, the reciprocal unit's strip and the rate unit in the southeast arm (runs/rel_11.rst).
 
 ## Status
 
@@ -22,59 +23,58 @@ in the specification's list of changes after the freeze. The last change is comm
 mutant checks beside the design's bench. Release 1.1 and the runs up to rel-9 are of the RTL
 before this change; the release runs rel-10 and rel-11 are layouts of it.
 
-**The layout of the present RTL is signed off, from stages of two commits.** The flow places each unit in a region of
-the floorplan (specification, section Floorplan). Release run `rel-11` (runs/rel_11.rst) is one `make signoff` from
-a clean checkout of 0fdf11d with an empty build folder, 4 hours 38.5 minutes at a peak of 42.4 GB. It gave SIGNOFF
-FAIL on one M2 spacing violation that detailed routing left beside the west edge of channel store 0
-(`channel_store.read_data[54]`) and on setup, -8.7 ps at SS on four endpoints; hold, electrical, DRC, LVS, IR and
+**Release 1.2 is the layout of the present RTL**, recorded in runs/rel_11.rst. The flow places each unit in a
+region of the floorplan (specification, section Floorplan). Release run `rel-11` is one `make signoff` from a clean
+checkout of 0fdf11d with an empty build folder, 4 hours 38.5 minutes at a peak of 42.4 GB. It gave SIGNOFF FAIL on
+one M2 spacing violation that detailed routing left beside the west edge of channel store 0
+(`channel_store.read_data[54]`) and on setup, -8.7 ps at SS on four endpoints. Hold, electrical, DRC, LVS, IR and
 every own check passed. The ECO stage was then run again on that routed database in the same build folder, with the
-stages before it not rerun. At 7f66c8a it closed timing. At 2c25e67 its new first step, `flow/eco_reroute.py`,
+stages before it not rerun. At 7f66c8a it closed timing, and at 2c25e67 its new first step, `flow/eco_reroute.py`,
 also rerouted the net with the violation, in a scratch copy of the design that holds every other wire as fixed
-metal. The sign-off of that result, run from ef3fcdb, gave **SIGNOFF PASS with 28 checks passed** (run
-rel-11-eco2): setup +1.3 ps at SS, hold +3.1 ps at FF in both modes, routing and DRC clean, 125,784 cells at
-synthesis, cell area 17,764 um2, wire 862,382 um and power 89.984 mW. Every own check passed, the region share and
-the clock report's port window (-14.6 / +13.6 ps at SS) among them. It is not one run of one commit: the stages
-up to the final report ran from 0fdf11d and the ECO stage from 2c25e67, and no file that the stages up to the
-final report read differs between the two commits. A `make signoff` of 2c25e67 as one run from an empty build folder (run rel-12) has no record yet.
-No release has been made of the present RTL, and the table below gives the figures of release 1.1. The earlier
+metal. The sign-off of that result (run rel-11-eco2), from ef3fcdb, gave **SIGNOFF PASS with 28 checks passed**,
+and every own check passed. `signoff run signoff/kellswater_gre.toml --release` on the same database, from 5592fac
+with the pending list empty, gave SIGNOFF PASS with 29 checks passed under the release bars, and `make handoff`
+built every hand-off view from it (doc/integration.rst). The table below gives its figures, and runs/signoff.csv
+holds them. The release is not one run of one commit: the stages up to the final report ran from 0fdf11d and the
+ECO stage from 2c25e67, and no file that the stages up to the final report read differs between the two commits.
+A `make signoff` of 2c25e67 as one run from an empty build folder (run rel-12) has no record yet. The earlier
 release runs (release-3 to release-6, rel-7 to rel-10) have their records in runs/ and their figures in
 runs/runs.csv.
 
-**Release 1.1 is commit 5005662**, which records run `release-2`: one `make signoff` from a clean checkout with an
+Release 1.1 is commit 5005662, of the RTL before 6d70731, and records run `release-2`: one `make signoff` from a clean checkout with an
 empty build folder at the pinned thread counts (runs/release_2.rst). Its stages ran from commit 08a5b20 up to the
 final report and from cb03ffa, which adds the ECO stage's clock step, for the ECO stage and the sign-off, so that
-cb03ffa repeats the run. **The sign-off gave SIGNOFF PASS, with 28 checks passed** and none failed, and every one of
+cb03ffa repeats the run. The sign-off gave SIGNOFF PASS, with 28 checks passed and none failed, and every one of
 the project's own checks passed, the clock report's port window among them (23.3 ps against 30 ps). `make signoff`
 ended with status 0 after 3 hours 11 minutes, with a peak of 39.5 GiB. `signoff run signoff/kellswater_gre.toml
 --release` on the same database, from the commit with the pending list emptied (ebea8c0), gave SIGNOFF PASS with 29
-checks passed under the release bars. `make handoff` built every hand-off view from this database
-(doc/integration.rst). runs/signoff.csv holds the run's figures.
+checks passed under the release bars, and `make handoff` built its hand-off views.
 
 Release 1.0 is commit fbce083 (run release-1, runs/release_1.rst). It has the same placement and routes as release
 1.1, with the threshold swaps of an ECO stage without the clock step, and misses the port window at 32.4 ps.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV), `func`, extracted | 1.017 ns | +11.4 ps worst setup slack at SS, +113.2 ps at TT, +159.3 ps at FF | release-2, sign-off |
-| Hold, both modes, extracted | met | +4.0 ps at FF, +14.4 ps at TT, +26.0 ps at SS | release-2, sign-off |
-| Throughput, group_cycles x lanes | at most 800 | 180 x 4 = 720 | release-2, sign-off bench (test=workload) |
-| Latency of an uncontended request | at most 300 cycles | 281 cycles, the groups of one parity (the workload's mixed groups 266 to 278; every uncontended group 266 to 281, specification, Cycle budget) | release-2, sign-off bench (test=workload) |
-| Gram build | (9,216 cycles planned) | 9,236 cycles | release-2, sign-off bench |
-| Cells | 124,800 at synthesis (first estimate 48,000), synthesis at most 144,000 | 124,781 synthesized; 127,858 standard cells placed after routing | release-2 |
-| Starting utilization of the L | 54% | 54.6% (scripts/check_floorplan) | release-2 |
-| SLVT share | at most 35% | 15.8% | scripts/slvt_share on release-2 |
-| Port registers around the mean clock arrival | within 30 ps | 23.3 ps at SS and 15.0 ps at FF in the clock report on the extracted design; 23.1 ps in sign-off's port skew (limit 50.85 ps) | release-2 |
-| Clock skew and insertion of `clk` at SS | (reported) | 56.7 ps and 363.9 ps in sign-off (route-2: 99.5 ps and 380.2 ps in the clock report) | release-2, sign-off |
-| Clock slew at TT | at most 60 ps | 43.0 ps at the worst of 13,148 pins | release-2, sign-off |
-| Signal slew and capacitance | Liberty limits | met at SS, TT and FF | release-2, sign-off |
-| Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions on release-2 |
-| Scan shift through all 8 chains | passes | passes on the routed netlist | tests/scan on release-2 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | release-2, sign-off |
-| Coverage (lines / branches) | 90% / 90% | 99.2% / 96.9% | release-2, sign-off |
-| Static IR drop per rail | 2% | 0.93% (6.5 mV; workload activity and the macro powers of the limits, 89.6 mW) | release-2, sign-off |
-| DRC, LVS, routing | clean | DRC clean in the judged rules on the deck's 111 sampled windows of 551, LVS clean, no open, short or rule violation; the antenna check is not applicable (the kit has no antenna rules) | release-2, sign-off |
-| Final netlist against the RTL | equal | every register, output and macro input proved, except 13 of 42,257 compare points matched over 20,000 random cycles | release-2, sign-off |
-| `make signoff` from a clean checkout | one six-hour session, under 44 GB | 3 h 11.1 min, 39.5 GiB (42.4 GB); release-1 took 6 h 8.5 min on the earlier machine | release-2 |
+| Main clock, slow corner (SS, 0.63 V, 100 C, 5% OCV), `func`, extracted | 1.017 ns | +1.3 ps worst setup slack at SS, +108.7 ps at TT, +164.5 ps at FF | rel-11-eco2, sign-off |
+| Hold, both modes, extracted | met | +3.1 ps at FF, +9.7 ps at TT, +13.1 ps at SS | rel-11-eco2, sign-off |
+| Throughput, group_cycles x lanes | at most 800 | 180 x 4 = 720 | rel-11-eco2, sign-off bench (test=workload) |
+| Latency of an uncontended request | at most 300 cycles | 281 cycles, the groups of one parity (the workload's mixed groups 266 to 278; every uncontended group 266 to 281, specification, Cycle budget) | rel-11-eco2, sign-off bench (test=workload) |
+| Gram build | (9,216 cycles planned) | 9,236 cycles | rel-11-eco2, sign-off bench |
+| Cells | 124,800 at synthesis (first estimate 48,000), synthesis at most 144,000 | 125,784 synthesized; 127,748 standard cells placed after routing | rel-11-eco2, sign-off |
+| Starting utilization of the L | 54% | 54.9% (scripts/check_floorplan) | rel-11 |
+| SLVT share | at most 35% | 19.9% | scripts/slvt_share on rel-11-eco2 |
+| Port registers around the mean clock arrival | within 30 ps | 14.6 ps before and 13.6 ps after the mean at SS, 13.7 ps before and 1.0 ps after at FF, in the clock report on the extracted design; 34.1 ps in sign-off's port skew (limit 50.85 ps), set by a scan chain's last flop, which the clock report leaves out | rel-11-eco2 |
+| Clock skew and insertion of `clk` at SS | (reported) | 105.2 ps and 331.7 ps in sign-off (clock report: 108.8 ps and 354.8 ps) | rel-11-eco2, sign-off |
+| Clock slew at TT | at most 60 ps | 43.3 ps at the worst of 13,218 pins | rel-11-eco2, sign-off |
+| Signal slew and capacitance | Liberty limits | met at SS, TT and FF (worst slew 287.5 ps against 320 ps, worst load 13.5 fF against 23.04 fF) | rel-11-eco2, sign-off |
+| Exceptions reaching the lane accumulators | none | none | scripts/accumulator_exceptions on rel-11-eco2 |
+| Scan shift through all 8 chains | passes | passes on the routed netlist, 0 mismatches | tests/scan on rel-11-eco2 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | rel-11-eco2, sign-off |
+| Coverage (lines / branches) | 90% / 90% | 99.2% / 97.2% | rel-11-eco2, sign-off |
+| Static IR drop per rail | 2% | 1.17% on VDD, 1.15% on VSS (8.2 mV; workload activity and the macro powers of the limits, 90.0 mW) | rel-11-eco2, sign-off |
+| DRC, LVS, routing | clean | DRC clean in the judged rules on the deck's 111 sampled windows of 551, LVS clean, no open, short or rule violation; the antenna check is not applicable (the kit has no antenna rules) | rel-11-eco2, sign-off |
+| Final netlist against the RTL | equal | every register, output and macro input proved, except 14 of 42,467 compare points matched over 20,000 random cycles; compared with `scan_en` and `test_mode` at 0, so the eight `scan_out` pins are not compared | rel-11-eco2, sign-off |
+| `make signoff` from a clean checkout | one six-hour session, under 44 GB | 4 h 38.5 min, 42.4 GB (release-2 of release 1.1: 3 h 11.1 min) | rel-11 |
 
 The planned size is 124,800 cells at synthesis, corrected from the first estimate of 48,000, and sign-off holds the
 synthesized netlist to 144,000 (1.5 times the locked `cells` setting of 96,000). The rate unit alone is about
