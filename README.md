@@ -23,7 +23,7 @@ in the specification's list of changes after the freeze. The last change is comm
 mutant checks beside the design's bench. Release 1.1 and the runs up to rel-9 are of the RTL
 before this change; the release runs rel-10 and rel-11 are layouts of it.
 
-**Release 1.2 is the layout of the present RTL**, recorded in runs/rel_11.rst. The flow places each unit in a
+**Release 1.2 is commit 3167680**, the layout of the present RTL, recorded in runs/rel_11.rst. The flow places each unit in a
 region of the floorplan (specification, section Floorplan). Release run `rel-11` is one `make signoff` from a clean
 checkout of 0fdf11d with an empty build folder, 4 hours 38.5 minutes at a peak of 42.4 GB. It gave SIGNOFF FAIL on
 one M2 spacing violation that detailed routing left beside the west edge of channel store 0
