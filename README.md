@@ -133,22 +133,24 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
   that time, 6 hours 8.5 minutes on the one before (release-1), and about 7 hours 15 minutes on the machine of
   release-6, which was continued across two sessions. On the present machine it took 3 hours 20 minutes from an
   empty build folder (rel-9: synthesis 4.9, placement 22.2, tree 17.3, global route 46.6 and detailed routing
-  56.9 minutes; runs/rel_9.rst), and 4 hours 45 minutes in rel-10, whose global-route stage took 99.5 minutes
-  with a 30 ps setup margin and detailed routing 82.0 minutes (runs/rel_10.rst).
+  56.9 minutes; runs/rel_9.rst), 4 hours 45 minutes in rel-10, whose global-route stage took 99.5 minutes
+  with a 30 ps setup margin and detailed routing 82.0 minutes (runs/rel_10.rst), and 4 hours 38.5 minutes in
+  rel-11 (global route 67.1 and detailed routing 103.3 minutes; runs/rel_11.rst).
 - The kit's ICG Liberty drops the rising CLK to GCLK arc in OpenSTA while the test enable is 1, so in `shift` the
   registers behind the clock gates are untimed wherever the stock SEQ libraries are read. The hand-off now reads
-  corrected copies and matches the sign-off (+26.0 and +4.0 ps of hold at SS and FF on release-2's database), but
+  corrected copies and matches the sign-off (+13.1 and +3.1 ps of hold at SS and FF on release 1.2's database), but
   the flow's own shift reports (the worst-endpoint lists) still read the stock files and were not checked for it.
 - The sign-off's DRC ran its deck on 111 of the die's 551 windows (the command's sample), and its RTL
-  comparison left 13 of 42,257 compare points to 20,000 random cycles rather than a proof.
+  comparison left 14 of 42,467 compare points to 20,000 random cycles rather than a proof (release 1.2).
 - The tree stage balances the builder's tree leaf by leaf and walks the scan chains again in leaf order
   (runs/cts_2.rst), and the trunk is still the builder's, not one planned from the floorplan. The tree stage
   alone leaves the stream input's port registers at the notch outside the plan's 30 ps window once routed
   (32.4 ps in release-1), because it balances them to its placement estimate and their routed clock wires are
   slower. Three attempts in the tree stage did not close it (cts-2, cts-3, cts-4; runs/cts_4.rst). The window is
   met by the ECO stage's clock step, which swaps the seven leaf buffers there and one above them to SLVT on the
-  extracted parasitics (23.3 ps in release-2). A tree that needs no such step would need a clock-wire estimate
-  that matches the extraction at the notch.
+  extracted parasitics (23.3 ps in release-2). In rel-11 the routed tree met the window before that step
+  (+13.8 ps at SS), and the step swapped nothing. A tree that never needs the step would need a clock-wire
+  estimate that matches the extraction at the notch.
 - Mutants 3 and 27 of the full draw and 104 of the control draw survive. Each changes a state that no legal
   input reaches or that no port shows (seven groups in flight where four slots allow four, the alpha overflow
   test, which needs lambda z of 16 where it stays below 16/7, and an OR of diagonals that is read before the
