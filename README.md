@@ -97,8 +97,9 @@ The design is flat, so there is no hierarchy to time flat: the sign-off run's ti
   from the synthesized netlist (three already at the floorplan), and two repair buffers are `HB3xp67_ASAP7_75t_SL`.
   In the tree stage four buffers went to `HB3xp67_ASAP7_75t_SL` and its setup repair ended at -176.3 ps. The
   global-route stage's design repair mended those four, and the step that chose them was not found. Sign-off passes
-  with these cells. Setting the dont-use list ahead of `buffer_ports` changes placement, so it waits for a new
-  layout run.
+  with these cells. The stage of detailed placement sets no dont-use list either, and its repair resized two more
+  cells into barred ones. A placement trial with the list set ahead of `buffer_ports` gave no barred port buffer
+  (run du-1, runs/dont_use_1.rst). The fix changes placement, so it waits for a new layout run.
 - σ² keeps 8 fraction bits in units of the group (specification, Parameters), so at POWER below 0x0100 with a small
   σ² it is rounded coarsely: on Gaussian pools at POWER 0x0001 and 30 dB a layer, unflagged rates were up to
   0.09 b/s/Hz (23 units of Q4.8) from the floating-point series, against at most 0.003 b/s/Hz at POWER 0x0100 and
