@@ -54,3 +54,4 @@ eco-6,reroute step of 2c25e67 (flow/eco_reroute.py) on rel-11's ECO database at 
 rel-11-eco2,ECO stage of 2c25e67 (reroute then threshold swaps) on rel-11's routed database in its build folder (make do-eco 20.1 min) and sign-off from ef3fcdb; SIGNOFF PASS (28 passed); setup +1.3 ps hold +3.1 ps; routing and DRC pass,125784,17764,,0.0013,0,0.0031,0,0,19.9,54,11.6,rel_11.rst
 rel-11-release,release verdict (signoff run --release) of rel-11-eco2's database from 5592fac and make handoff; SIGNOFF PASS (29 passed under the release bars); hand-off read-back within 0.2 ps of sign-off,125784,17764,,0.0013,0,0.0031,0,0,19.9,43,11.6,rel_11.rst
 du-1,placement stages alone on rel-11's floorplanned database with the dont-use list set ahead of buffer_ports (four threads; trial only): 0 barred port buffers against 392; detailed-placement repair still resizes into NAND2x1p5,,,,-0.0475,,,,,,,,dont_use_1.rst
+rel-12,make signoff of 2c25e67 from an empty build folder in 4 h 46.2 min (global route 73.8 min; route 100.7 min; 40.3 GB); every stage repeated rel-11 and its ECO stage rel-11-eco2; SIGNOFF FAIL only on the stale pending row of the routing violation (27 passed; every check's items pass); own checks pass,125784,17764,,0.0013,0,0.0031,0,0,19.9,286,42.3,rel_12.rst

@@ -37,7 +37,9 @@ with the pending list empty, gave SIGNOFF PASS with 29 checks passed under the r
 built every hand-off view from it (doc/integration.rst). The table below gives its figures, and runs/signoff.csv
 holds them. The release is not one run of one commit: the stages up to the final report ran from 0fdf11d and the
 ECO stage from 2c25e67, and no file that the stages up to the final report read differs between the two commits.
-A `make signoff` of 2c25e67 as one run from an empty build folder (run rel-12) has no record yet. The earlier
+`make signoff` of 2c25e67 as one run from an empty build folder (run rel-12, runs/rel_12.rst, 4 hours 46.2 minutes
+at a peak of 42.3 GB) repeated every stage and figure. Its verdict was SIGNOFF FAIL only on the pending row that
+2c25e67 still carried for the routing violation, which had nothing left under it, and every check's items passed. The earlier
 release runs (release-3 to release-6, rel-7 to rel-10) have their records in runs/ and their figures in
 runs/runs.csv.
 
